@@ -1,0 +1,191 @@
+========================
+Achillea-FME plan review
+========================
+
+.. sectnum::
+
+Scope
+=====
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second set of cases (R18 to R23) came
+from a later reading of the plan and the requirements. Changes made to the
+architecture while the RTL was written are listed as R24 onwards and were
+reviewed against the same cases. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their ``+test=`` argument.
+
+Findings
+========
+
+The table below lists every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With every input registered before any logic, ``res_ready`` reaches the
+       result logic one edge late, so a result is offered twice or dropped; an
+       AHB data phase cannot insert wait states or ERROR for the transfer just
+       sampled.
+     - serious
+     - Outputs still come from registers, but ``res_ready`` and the AHB
+       address-phase inputs may drive their next state. Receiving ports use a
+       two-entry skid buffer with a registered ready.
+     - ``backpressure``, ``ahb``
+   * - R2
+     - Stage A costs the +1/2 candidates on a grid shifted by one column.
+     - serious
+     - Vertical jobs read whole columns per lane; the +1/2 group reads
+       ``h1`` to ``h8`` with a fixed rotation of the lanes into the cost unit
+       (specification, Vertical job).
+     - every run compares each result with the model
+   * - R3
+     - A streaming 12-tap vertical filter needs 19 to 20 inputs for 8 outputs,
+       so stage B would take 320 cycles.
+     - serious
+     - Each lane has two 20-sample column registers, loaded four samples a
+       cycle, and a window that starts at any of nine rows: one output a
+       cycle.
+     - ``workload`` (cycles per block)
+   * - R4
+     - A port accepts a beat on the first edge of a clk reset and the reset
+       then clears it.
+     - serious
+     - Superseded by R18: ready and valid outputs are gated by the
+       synchronized reset, which also resets all logic on the same edge.
+     - ``reset_clk``
+   * - R5
+     - AHB transfers in the first two cycles after ``hresetn`` rises are lost.
+     - serious
+     - The release of ``hresetn`` acts at once (R18).
+     - ``reset_hclk``
+   * - R6
+     - An hclk reset clears the request fields in mid-handshake and a wrong
+       entry is written.
+     - serious
+     - Address, data and direction take no reset; only the request flop does.
+     - ``reset_hclk``
+   * - R7
+     - A clk reset during a table access stalls the bus or reports ERROR for a
+       write that took effect.
+     - serious
+     - The hclk side ends the access with ERROR when it sees the clk side in
+       reset; a write is done fully or not at all, and either is allowed.
+     - ``reset_clk``
+   * - R8
+     - The busy check races descriptor acceptance, so a block runs on mixed
+       coefficients.
+     - serious
+     - The clk side holds ``desc_ready`` low, then checks the queue and the
+       contexts, and only then performs or refuses the access.
+     - ``race``
+   * - R9
+     - The clock plan misses 60 ps of skew and 380 ps of insertion.
+     - serious
+     - LVT buffers and gates, gates at trunk taps, equal depth, SRAM clocks
+       joined after the tree; budget rebalanced in R22.
+     - clock tree run (next milestone)
+   * - R10
+     - Unit estimates and cell area were low.
+     - minor
+     - Estimates corrected; the outline is set at RTL freeze.
+     - first synthesis (runs/)
+   * - R11
+     - At ``LANES`` = 2 the H-to-V buffer cannot hold two stage B tasks.
+     - minor
+     - ``LANES`` stays 4 (R23); only 4 is built.
+     - none: not built
+   * - R12
+     - Footprints beyond about +-10 samples at CTU-edge tiles change the cost
+       silently.
+     - minor
+     - The exact range is specified and the result has a ``clamped`` flag.
+     - ``clamp``
+   * - R13
+     - A CTU with no descriptors never frees its buffers.
+     - minor
+     - A ``ctu_end`` descriptor finishes a CTU without a block.
+     - ``ctu``
+   * - R14
+     - Four costs finish in one cycle, which one compare cannot take.
+     - minor
+     - Two SATD engines (R24): at most two costs finish together and pass a
+       pre-minimum.
+     - every run compares each result with the model
+   * - R15
+     - Hold at the SRAM inputs has no HB cells to repair it.
+     - minor
+     - The slowest listed buffer repairs hold; area allowed for.
+     - hold at FF after routing (next milestone)
+   * - R16
+     - 64 chains of 300 flops leave too little margin.
+     - minor
+     - The chain count is set from the first synthesis for at most 285 flops.
+     - floorplan and scan check
+   * - R17
+     - Blocks above 8x8 overflow the decoupling.
+     - minor
+     - Recorded: about 344 cycles an 8x8 tile.
+     - ``sizes`` (cycles per tile)
+   * - R18
+     - ``rst_n`` and ``hresetn`` assert asynchronously into synchronously
+       reset flops and live ports; some flops and SRAM enables take the reset
+       a cycle apart from others.
+     - serious
+     - ``rst_n`` is synchronized on both edges and only the synchronizer's
+       output resets and gates; ``hresetn`` is ORed with its two-flop copy.
+     - ``reset_clk``, ``reset_hclk``, ``reset_both``
+   * - R19
+     - Closed clock gates keep the lanes and SATD engines from seeing reset
+       edges after power-up.
+     - serious
+     - Every clock gate is forced open while the clk reset is active; the
+       minimum reset length covers it.
+     - ``reset_both`` (random start state); four-state reset simulation
+   * - R20
+     - A ``ctu_end`` descriptor frees buffers before its fills complete or
+       while earlier blocks still read them.
+     - serious
+     - It is processed in order and frees only when both fills are complete
+       and every earlier block has its result.
+     - ``ctu``
+   * - R21
+     - A clk reset clears read data that the hclk side is about to take.
+     - serious
+     - Read data and outcome registers take no reset and change only while an
+       access is performed.
+     - ``reset_clk``
+   * - R22
+     - The clock insertion budget adds up to 395 ps against 380 ps.
+     - minor
+     - Rebudgeted to 30, 150, 60 and 115 ps, 355 ps in all.
+     - clock tree run (next milestone)
+   * - R23
+     - Choosing ``LANES`` by closeness to 85,000 cells can pick three lanes,
+       which cannot meet 360 cycles.
+     - serious
+     - ``LANES`` stays 4 unless synthesis exceeds about 110,000 cells.
+     - first synthesis (runs/)
+   * - R24
+     - The plan's stage A shares vertical outputs between up to four
+       candidates, which needs four SATD engines fed in an irregular order.
+     - change
+     - Stage A instead pairs each ``qy`` = 0 candidate, a plain copy, with the
+       ``qy`` = -2 job of its column group, so stage A takes 96 vertical
+       cycles (85 planned) and two SATD engines serve all stages. The block
+       stays within the 360-cycle goal (specification, Schedule).
+     - ``workload``
+   * - R25
+     - Blocks of two contexts must not overtake each other, and a context must
+       not be reused while its last stage is still being costed.
+     - change
+     - Rounds of A0, A1, B0, B1, C0, C1; blocks enter only at a round's start;
+       the cost unit keeps each context's best and takes stage jobs in order.
+     - ``workload``, ``sizes``

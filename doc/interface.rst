@@ -1,0 +1,239 @@
+===============================
+Achillea-FME interface
+===============================
+
+.. sectnum::
+
+Ports
+=====
+
+The ports of ``achillea_fme`` are listed below. Every output comes from a
+register. Fills and descriptors enter a two-entry skid buffer, so their ready
+is a register too. A transfer takes place on a rising edge of ``clk`` at
+which both valid and ready are 1.
+
+=================== ===== ===== ===== =======================================================
+Port                Dir   Width Clock Function
+=================== ===== ===== ===== =======================================================
+``clk``             in    1           engine clock, 1.40 GHz
+``rst_n``           in    1     clk   engine reset, active low, asynchronous assertion
+``hclk``            in    1           AHB clock, 400 MHz
+``hresetn``         in    1     hclk  AHB reset, active low, released synchronously
+``ref_valid``       in    1     clk   reference beat valid
+``ref_data``        in    120   clk   12 samples, sample ``e`` in bits ``10e+9:10e``
+``ref_ready``       out   1     clk   reference beat accepted
+``org_valid``       in    1     clk   original beat valid
+``org_data``        in    60    clk   6 samples, sample ``e`` in bits ``10e+9:10e``
+``org_ready``       out   1     clk   original beat accepted
+``desc_valid``      in    1     clk   descriptor valid
+``desc_data``       in    64    clk   descriptor
+``desc_ready``      out   1     clk   descriptor accepted
+``res_valid``       out   1     clk   result valid
+``res_data``        out   64    clk   result
+``res_ready``       in    1     clk   result accepted
+``ahb_hsel``        in    1     hclk  AHB-Lite slave select
+``ahb_haddr``       in    16    hclk  byte address
+``ahb_htrans``      in    2     hclk  transfer type
+``ahb_hwrite``      in    1     hclk  write
+``ahb_hsize``       in    3     hclk  transfer size
+``ahb_hburst``      in    3     hclk  burst type, ignored
+``ahb_hprot``       in    4     hclk  protection, ignored
+``ahb_hwdata``      in    32    hclk  write data
+``ahb_hready``      in    1     hclk  bus ready
+``ahb_hrdata``      out   32    hclk  read data
+``ahb_hreadyout``   out   1     hclk  slave ready
+``ahb_hresp``       out   1     hclk  error response
+``scan_en``         in    1     both  scan shift enable, test enable of every clock gate
+``scan_mode``       in    1     both  test mode: resets held inactive, SRAM enables off
+``scan_in``         in    N     both  scan chain inputs
+``scan_out``        out   N     both  scan chain outputs, 0 in the RTL
+=================== ===== ===== ===== =======================================================
+
+``N`` is the scan chain count, set from the flop count of the first synthesis.
+Chain 0 holds the hclk flops and the other chains the clk flops.
+
+Values while idle
+-----------------
+
+Each output holds the value below while its valid is low, and the testbench
+checks it in every cycle.
+
+=================== ============================================================
+Output              Value
+=================== ============================================================
+``res_data``        0 while ``res_valid`` is 0
+``ahb_hrdata``      0 except in the last cycle of an OKAY read data phase
+``ahb_hresp``       0 except in the two cycles of an ERROR response
+``ahb_hreadyout``   1 except in wait states and the first ERROR cycle
+``ref_ready``,      0 while the clk side is in reset
+``org_ready``,
+``desc_ready``,
+``res_valid``
+=================== ============================================================
+
+Descriptor
+==========
+
+A descriptor is one 64-bit beat, with fields as given below.
+
+============ ======== ==========================================================
+Bits         Field    Meaning
+============ ======== ==========================================================
+7:0          mvx      integer motion vector x, samples, two's complement
+15:8         mvy      integer motion vector y
+25:16        pmvx     motion vector predictor x, quarter samples, two's complement
+35:26        pmvy     motion vector predictor y
+39:36        li       lambda index
+42:40        bx8      block x in the CTU, units of 8 samples
+45:43        by8      block y in the CTU
+47:46        wcode    width 8, 16, 32 for 0, 1, 2; 3 is taken as 2
+49:48        hcode    height, coded as wcode
+52:50        set      base filter set ``S``
+53           last     last block of its CTU
+54           ctu_end  ends the CTU without a block; other fields are ignored
+55           --       reserved, ignored
+63:56        tag      returned in the result
+============ ======== ==========================================================
+
+Result
+======
+
+A result is one 64-bit beat, with fields as given below. A ``ctu_end``
+descriptor gives no result. Results leave in descriptor order.
+
+============ ======== ==========================================================
+Bits         Field    Meaning
+============ ======== ==========================================================
+21:0         cost     cost of the winner
+32:22        mx       winner's vector x, quarter samples, two's complement
+43:33        my       winner's vector y
+45:44        findex   winner's filter index, 0 to 3
+46           clamped  some tile read outside the window
+47           --       0
+55:48        tag      descriptor tag
+63:56        --       0
+============ ======== ==========================================================
+
+Fills and CTU buffers
+=====================
+
+A CTU owns one window buffer and one original buffer. CTUs use buffer 0, 1,
+0, 1 and so on, starting at 0 after a clk reset.
+
+A reference fill is 768 beats in raster order: row ``Y`` (0 to 95), beats 0
+to 7, beat ``b`` holding window columns ``12b`` to ``12b + 11``. An original
+fill is 704 beats: row ``cy`` (0 to 63), beats 0 to 10, beat ``b`` holding
+columns ``6b`` to ``6b + 5``; samples beyond column 63 are ignored.
+
+Each fill goes to its next buffer as soon as that buffer is free; until then
+its ready stays 0. A buffer is full when its last beat is written, and is
+freed when its CTU is finished.
+
+Descriptors of a CTU follow each other, and the CTU is finished by the block
+descriptor with ``last`` set or by a ``ctu_end`` descriptor. The cases where
+requests meet on one resource are settled as follows.
+
+===================================== =====================================================
+Case                                  Outcome
+===================================== =====================================================
+Descriptor for a CTU whose fills      The block waits, unstarted, until both fills of its
+are incomplete                        CTU are complete. Later descriptors queue behind it.
+Fill into a buffer still in use       The fill waits (ready 0) until the buffer is freed.
+``last`` block                        Its CTU's buffers are freed when its result is
+                                      written to the result queue.
+``ctu_end`` descriptor                Processed in order: its CTU's buffers are freed once
+                                      both fills of that CTU are complete and every earlier
+                                      block has its result in the result queue.
+CTU with no blocks                    Finished by a ``ctu_end`` descriptor alone; its fills
+                                      must still be sent.
+Footprint outside the window          Reads are clamped to the window edge and the result
+                                      has ``clamped`` set (specification, clamped
+                                      footprints).
+1R1W read and write of one entry      Never issued by the design.
+===================================== =====================================================
+
+Register map
+============
+
+The slave decodes ``ahb_haddr``. Only word transfers (``ahb_hsize`` = 2,
+address aligned) are accepted; any other size or an unmapped address gets an
+ERROR response and changes nothing. Local registers answer with no wait
+state. Table and coefficient accesses cross to the clk side and insert wait
+states until it answers.
+
+=============== ======= ====== ==========================================================
+Address         Name    Access Contents
+=============== ======= ====== ==========================================================
+0x0000          ID      RO     0x464D4501
+0x0004          STATUS  RO     bit 0: engine busy; bit 1: clk side in reset (both
+                               synchronized to hclk)
+0x0008          CONFIG  RO     bits 3:0 ``LANES``
+0x1000-0x103C   LAMBDA  RW     16 entries, bits 11:0
+0x1100-0x11FC   MVDRATE RW     64 entries, bits 7:0
+0x1200-0x120C   FRATE   RW     4 entries, bits 7:0
+0x4000-0x5FFC   HCOEF   RW     entry ``16s + p`` at ``0x4000 + 64(16s + p) + 4k`` for tap
+                               ``k`` 0 to 11, bits 9:0
+0x6000-0x7FFC   VCOEF   RW     as HCOEF, from 0x6000
+=============== ======= ====== ==========================================================
+
+A write to ID, STATUS or CONFIG gets ERROR. Read data above the field width is
+0, and write data above it is ignored. Tap addresses 12 to 15 of a
+coefficient entry are accesses like the others: when performed they read 0
+and ignore writes.
+
+Table access
+------------
+
+A table or coefficient access is carried to the clk side by a four-phase
+request and acknowledge. The clk side performs it only while the descriptor
+queue, its skid buffer and both block contexts are empty and no result is
+pending in the cost unit, and holds ``desc_ready`` at 0 from one cycle before
+that check until the access is done. Otherwise the access is refused: it gets
+ERROR and changes nothing. A performed access gets OKAY (with the read data
+for a read). A coefficient write changes one tap and no other.
+
+Access during traffic, access racing a descriptor: the outcome is decided on
+the clk side by the rule above, and either order is allowed; a descriptor
+accepted before the check makes the access refused. While STATUS bit 1 reads
+1 (the clk side is in reset, as seen from hclk), every table and coefficient
+access gets ERROR and changes nothing. A clk-side access takes at most 12 clk
+cycles from the request being seen to the acknowledge.
+
+Resets
+======
+
+``rst_n`` resets the clk side and ``hresetn`` the hclk side. Either may be
+asserted alone, and either may assert at any time.
+
+============================= =========================================================
+Item                          Behaviour
+============================= =========================================================
+``rst_n`` assertion           Synchronized by two clk flops. After the second edge the
+                              internal reset is active: ready and valid outputs and
+                              ``res_data`` are 0 at once, all clock gates open, and on
+                              the third edge all clk logic takes its reset: queues and
+                              buffers are emptied and the lambda and rate tables read
+                              0. Coefficient memory keeps its contents.
+``rst_n`` release             Synchronized by two clk flops; ports accept transfers from
+                              the third clk edge after the release.
+``rst_n`` minimum length      32 clk cycles (covers the synchronizer, four cycles of
+                              reset with the gates open, and the hclk side seeing it)
+``hresetn`` assertion         Synchronized by two hclk flops, which delay only the
+                              assertion. The request is dropped; its address, data and
+                              direction keep their values.
+``hresetn`` release           Immediate, as AHB-Lite releases it on an hclk edge; an
+                              address phase is accepted in the first cycle after it.
+``hresetn`` minimum length    16 hclk cycles (covers the synchronizer, the clk side
+                              finishing its access and dropping its acknowledge).
+                              Once released, ``hresetn`` stays high for at least one
+                              hclk cycle.
+clk reset during an access    The hclk side ends the access with ERROR as soon as it
+                              sees the clk side in reset. A write is done fully or not
+                              at all.
+hclk reset during an access   The request is dropped; the clk side drops its
+                              acknowledge. The write is done fully or not at all; the
+                              next access waits until the acknowledge is low.
+============================= =========================================================
+
+The read data and outcome registers of the clk side have no reset; they change
+only when an access is performed, before its acknowledge rises.

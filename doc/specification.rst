@@ -1,0 +1,538 @@
+==========================================
+Achillea-FME fractional motion estimation
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Achillea-FME refines the integer motion vector of each prediction block of
+one encode pipe to quarter-sample precision and chooses its interpolation
+filter set. A block of 8x8 to 32x32 luma samples is worked as 8x8 tiles. Each
+block passes three search stages: a half-sample ring around its integer
+vector together with the integer position (stage A), a quarter-sample ring
+around the stage A winner (stage B), and three alternative filter sets at the
+stage B winner (stage C). A candidate costs the 4x4 SATD of its prediction
+against the original samples plus lambda times the rate of its motion vector
+difference and filter index.
+
+The unit runs at 1.40 GHz (``clk``) and must accept one 8x8 block every 360
+cycles, which is the 4K30 luma rate of one pipe (3.89 M blocks/s). Tables and
+coefficients are loaded over a 32-bit AHB-Lite slave on ``hclk`` (400 MHz,
+asynchronous to ``clk``). The block is hardened flat on ASAP7 with 32 SRAM
+macros and the yield-approved cell list.
+
+Ports, registers, the descriptor and result formats and the reset behaviour
+are given in the interface document (doc/interface.rst).
+
+Sizing
+------
+
+The table below gives the main parameters.
+
+================================  ==============  ===============================
+Parameter                         Value           Note
+================================  ==============  ===============================
+``LANES``                         4               filter lanes; only 4 is built
+Sample width                      10 bits         luma, unsigned
+Intermediate sample width         16 bits         signed, after the horizontal pass
+Coefficient width                 10 bits         signed, 12 taps
+Cost width                        22 bits         unsigned, never saturates
+Reference window                  96 x 96         CTU with a 16-sample margin
+Original CTU                      64 x 64
+Filter sets                       8 x 16 phases   per pass
+================================  ==============  ===============================
+
+Search algorithm
+================
+
+This section is bit-exact. The reference model (model/fme_model.sv) follows
+it line by line and the testbench compares every result with it.
+
+Coordinates
+-----------
+
+The reference window holds 96 x 96 samples ``W[Y][X]``, with ``X`` and ``Y``
+from 0 to 95. CTU sample ``(cx, cy)`` lies at window position
+``(cx + 16, cy + 16)``. A read outside the window is clamped to its edge::
+
+    R(X, Y) = W[clamp(Y, 0, 95)][clamp(X, 0, 95)]
+
+The original CTU holds ``O[cy][cx]``, with ``cx`` and ``cy`` from 0 to 63.
+
+A block lies at ``(bx, by)`` in its CTU, in multiples of 8, and is ``BW``
+wide and ``BH`` high (8, 16 or 32). Its tiles are taken in raster order. Tile
+``(i, j)`` has its top-left original sample at::
+
+    tx = (bx + 8 i) mod 64        ty = (by + 8 j) mod 64
+
+so a block that crosses the CTU edge wraps, which keeps every descriptor
+defined. The integer motion vector ``(mvx, mvy)`` is in samples. For the tile,
+the integer reference origin is::
+
+    X0 = 16 + tx + mvx            Y0 = 16 + ty + mvy
+
+A candidate is a displacement ``(qx, qy)`` in quarter samples from the integer
+vector, each from -3 to 3, and a filter set ``s``. For a displacement ``q``,
+``fl(q) = floor(q / 4)`` and ``ph(q) = q - 4 fl(q)`` (0 to 3); the
+coefficient phase is ``4 ph(q)`` in sixteenths.
+
+Interpolation
+-------------
+
+``Ch[s][p][k]`` and ``Cv[s][p][k]`` are the horizontal and vertical
+coefficient tables (set ``s`` 0 to 7, phase ``p`` 0 to 15, tap ``k`` 0 to
+11), 10-bit two's complement. Only phases 4, 8 and 12 are used by the search.
+Phase 0 is a plain copy and never reads the tables.
+
+The horizontal pass gives an intermediate sample for integer column ``ix``,
+phase ``p`` and row ``Y``::
+
+    I(ix, p, Y) = R(ix, Y) << 4                                      p = 0
+    I(ix, p, Y) = clip16((sum[k=0..11] Ch[s][p][k] R(ix-5+k, Y) + 4) >> 3)   p > 0
+
+``clip16`` limits to -32768 to 32767 and ``>>`` is an arithmetic shift.
+
+The prediction of candidate ``(qx, qy, s)`` at tile column ``c`` and row
+``r`` (both 0 to 7) is, with ``ix = X0 + c + fl(qx)``, ``px = 4 ph(qx)``,
+``iy = Y0 + r + fl(qy)`` and ``py = 4 ph(qy)``::
+
+    P[r][c] = clip10((I(ix, px, iy) + 8) >> 4)                          py = 0
+    P[r][c] = clip10((sum[k=0..11] Cv[s][py][k] I(ix, px, iy-5+k) + 1024) >> 11)   py > 0
+
+``clip10`` limits to 0 to 1023. The sums are exact: the horizontal sum fits
+in 25 bits and the vertical sum in 31 bits, both signed.
+
+A tile therefore reads reference columns ``X0 - 6`` to ``X0 + 13`` and rows
+``Y0 - 6`` to ``Y0 + 13``, for every candidate of every stage.
+
+Distortion
+----------
+
+The residual is ``D[r][c] = P[r][c] - O[ty + r][tx + c]``. Each of the four
+4x4 quarters of the tile is transformed with the 4-point Hadamard matrix::
+
+    H = | 1  1  1  1 |
+        | 1 -1  1 -1 |
+        | 1  1 -1 -1 |
+        | 1 -1 -1  1 |
+
+    T = H D4 H          satd4 = (sum of |T[u][v]| over 16 terms) >> 1
+
+The SATD of a candidate is the sum of ``satd4`` over the four quarters of
+every tile of the block. A residual lies within -1023 to 1023, so ``satd4`` is
+at most 32,736 and the SATD of a 32x32 block at most 2,095,104.
+
+Rate and cost
+-------------
+
+The candidate's motion vector in quarter samples is ``mx = 4 mvx + qx`` and
+``my = 4 mvy + qy``. With the predictor ``(pmvx, pmvy)`` of the descriptor,
+also in quarter samples::
+
+    ax = min(|mx - pmvx|, 63)          ay = min(|my - pmvy|, 63)
+    rate = mvd_rate[ax] + mvd_rate[ay] + filter_rate[f]
+    cost = SATD + ((lambda[li] * rate + 8) >> 4)
+
+``f`` is the filter index (0 for stages A and B), ``li`` the lambda index of
+the descriptor, and the three tables are the programmable tables of the
+interface document: ``lambda`` has 16 entries of 12 bits, ``mvd_rate`` 64
+entries of 8 bits and ``filter_rate`` 4 entries of 8 bits. The rate term is at
+most 195,792, so a cost is below 2,290,897 and fits its 22 bits without
+saturation.
+
+Stages and candidate order
+--------------------------
+
+Every stage keeps a best candidate. A candidate replaces it only if its cost
+is strictly lower, so on equal cost the earlier candidate in the order below
+wins. ``S`` is the base filter set of the descriptor.
+
+===== ================================================================ ==================
+Stage Candidates, in order                                             Best at start
+===== ================================================================ ==================
+A     ``(qx, qy)`` = (-2,-2), (-2,0), (-2,2), (0,-2), (0,0), (0,2),     none
+      (2,-2), (2,0), (2,2); set ``S``, ``f`` = 0
+B     around the A winner ``(ua, va)``: (ua-1,va-1), (ua-1,va),        A winner
+      (ua-1,va+1), (ua,va-1), (ua,va+1), (ua+1,va-1), (ua+1,va),
+      (ua+1,va+1); set ``S``, ``f`` = 0
+C     at the B winner: ``f`` = 1, 2, 3 with set ``(S + f) mod 8``      B winner
+===== ================================================================ ==================
+
+The result carries the C winner: its quarter-sample vector ``(mx, my)``, its
+filter index and its cost.
+
+Clamped footprints
+------------------
+
+A block is flagged as clamped when some tile reads outside the window, that
+is when ``X0 - 6 < 0``, ``X0 + 13 > 95``, ``Y0 - 6 < 0`` or ``Y0 + 13 > 95``
+for some tile. No filter tap reads a clamped sample exactly when the flag is
+clear. For a block that does not wrap, this holds for::
+
+    -10 - bx <= mvx <= 74 - bx - BW       -10 - by <= mvy <= 74 - by - BH
+
+so at a CTU-edge tile the exact range is -10 to +10 samples.
+
+Implementation
+==============
+
+Data flow
+---------
+
+The units are given below in the order of the data flow.
+
+==================== ==================================================================
+Module               Function
+==================== ==================================================================
+``fme_desc_queue``   descriptor skid buffer, 64-entry queue in a register file
+``fme_seq``          two block contexts, stage order, horizontal and vertical command
+                     streams, CTU buffer ownership
+``fme_window``       reference fill, 2 x 8 banks, one aligned row of 15 samples a cycle
+``fme_original``     original fill, 2 x 3 banks, one 8-sample tile row a cycle
+``fme_coef``         coefficient tables, one horizontal and one vertical read at a time
+``fme_lane``         horizontal 12-tap filter, H-to-V buffer, column registers,
+                     vertical 12-tap filter (x ``LANES``)
+``fme_cost``         residuals, two SATD engines, tile sums, rate, running minimum,
+                     result record
+``fme_result_queue`` 64-entry result queue in a register file, output register
+``fme_ctrl``         AHB-Lite slave, register map, hclk to clk handshake, rate and
+                     lambda tables
+==================== ==================================================================
+
+Wrappers hide the macros and special cells: ``fme_sram_256x64``,
+``fme_sram_128x64``, ``fme_rf_64x64``, ``fme_clock_gate``, ``fme_sync`` and
+``fme_reset_sync``.
+
+Work units
+----------
+
+A block is worked as stage tasks. A stage task of a block with ``T`` tiles is
+``T`` tile tasks, in raster order. A tile task has a horizontal job (window
+reads into the lanes' H-to-V buffers) and vertical jobs (one per candidate
+or candidate pair), and owns one half of every H-to-V buffer and one original
+tile register. Tile tasks use the halves 0, 1, 0, 1 and so on in issue order.
+
+Two block contexts are worked in rounds: A0, A1, B0, B1, C0, C1, where a
+context that holds no block is skipped. A context is free for a new block as
+soon as its stage C window reads are issued, since the vertical issuer keeps
+its own copy of each tile task and the cost unit its own stage jobs. A new
+round starts when the last window read of the previous round is issued;
+context 0 then takes the next block, and context 1 may take one until
+context 0's stage A has started. One block's winner latency is thus hidden
+behind the other block's work.
+
+Horizontal job
+--------------
+
+A horizontal job is a list of chunks. A chunk is 20 window reads, one per
+cycle, of rows ``Y0 - 6`` to ``Y0 + 13`` at one start column ``Xs``. Each
+read returns 15 samples ``w[0..14] = R(Xs + n, Y)``. Lane ``L`` filters
+``w[L .. L+11]``, whose output is the intermediate sample at integer column
+``Xs + 5 + L``; with phase 0 it copies ``w[5 + L] << 4``. Every lane
+therefore writes one column of 20 rows per chunk.
+
+Stage A has three chunks of nine half-sample columns ``h0`` to ``h8``
+(``hk`` at integer column ``X0 + k - 1``, phase 8) and captures the integer
+columns ``i0`` to ``i7`` from the same reads. Stages B and C have three column
+groups of eight columns, each in two chunks of four.
+
+===== ======= ========================= =========== ====================== ========
+Stage Chunk   ``Xs``                    Lanes       Filtered column, slot  Capture
+===== ======= ========================= =========== ====================== ========
+A     0       ``X0 - 6``                all         ``h[L]``, 0            ``i[L]`` from ``w[6+L]``, slot 3
+A     1       ``X0 - 2``                all         ``h[L+4]``, 1          ``i[L+4]`` from ``w[6+L]``, slot 4
+A     2       ``X0 + 2``                lane 0      ``h8``, 2              none
+B, C  2g + c  ``X0 + fl(qx_g) + 4c - 5`` all        column ``4c + L``, 2g+c none
+===== ======= ========================= =========== ====================== ========
+
+In stage B, group ``g`` (0 to 2) has ``qx_g = ua + g - 1`` and set ``S``,
+where ``(ua, va)`` is the A winner. In stage C every group has ``qx_g = ub``,
+the qx of the B winner ``(ub, vb)``, and set ``(S + g + 1) mod 8``. The phase of a B or C group is ``4 ph(qx_g)``.
+
+H-to-V buffer
+-------------
+
+Each lane has a 64 x 64 register file. Half ``h`` holds words 32h to 32h+31.
+Slot ``n`` of a half is five words at ``32h + 5n``; word ``m`` of a slot holds
+rows ``4m`` to ``4m + 3`` of one column, row ``4m + e`` in bits ``16e + 15``
+to ``16e``.
+
+Vertical job
+------------
+
+A vertical job costs one candidate (the primary) and, in stage A, a second
+candidate with ``qy = 0`` from the same columns (the secondary). It has two
+halves, tile columns 0 to 3 and 4 to 7. For each half every lane loads one
+slot into a 20-sample column register, five words at one a cycle, and then
+makes eight outputs, rows ``r`` = 0 to 7, one a cycle. The two column
+registers of a lane alternate, so a half costs eight cycles and a job
+sixteen.
+
+For tile row ``r`` and displacement ``qy`` the filter window starts at column
+register index ``fl(qy) + 1 + r`` (0 to 8) with phase ``4 ph(qy)``; phase 0
+copies index ``fl(qy) + 6 + r``. The secondary always copies index ``6 + r``.
+
+The lane that gives each tile column of a half, and the slot it reads, follow
+the horizontal layout.
+
+========================= ============================ ====================== ========
+Candidate group           Lanes 1 to 3, half ``hf``    Lane 0, half ``hf``    Rotation
+========================= ============================ ====================== ========
+A, ``qx`` = -2            slot ``hf``, column L        slot ``hf``, column 0  0
+A, ``qx`` = 0             slot ``3 + hf``, column L    slot ``3 + hf``        0
+A, ``qx`` = +2            slot ``hf``, column L - 1    slot ``hf + 1``, col 3 1
+B, C, group ``g``         slot ``2g + hf``, column L   slot ``2g + hf``       0
+========================= ============================ ====================== ========
+
+Vertical jobs of a tile task run in candidate order. In stage A the primaries
+are the candidates with ``qy`` = -2 and +2, and the ``qy`` = 0 candidate of
+each group is the secondary of the ``qy`` = -2 job, so stage A has six jobs.
+Stage B has eight jobs and stage C three.
+
+Cost
+----
+
+The cost unit takes four primary and four secondary predicted samples a
+cycle, one row of one 4x4 quarter, and the original tile row of the same
+task. One SATD engine takes the primary rows and one the secondary rows. A
+quarter's SATD is known after its fourth row and is added to its candidate's
+sum. After the last tile of a stage task, each candidate's rate is added and
+the candidate enters the running minimum. A pair that finishes in one cycle
+passes a pre-minimum first (the primary wins a tie, being earlier in order),
+so the running minimum stays one 22-bit compare and select.
+
+The stage winner goes back to the sequencer, which needs its ``(qx, qy)`` for
+the next stage. After stage C the result record is written to the result
+queue. Blocks finish in descriptor order.
+
+Internal interfaces
+-------------------
+
+Every unit registers its outputs. The latencies below are fixed, and the
+sequencer relies on them.
+
+============================ ========= =====================================================
+Path                         Cycles    Meaning
+============================ ========= =====================================================
+``WIN_LAT``                  4         window read command to aligned samples and tag
+``COEF_LAT``                 2         coefficient read to taps, held until the next read
+``ORG_LAT``                  3         tile read command to its first row
+``H_LAT``                    6         lane input to the H-to-V write of that sample's word
+``V_LD_LAT``                 2         column load command to the word being usable
+``V_LAT``                    5         vertical output command to the predicted samples
+============================ ========= =====================================================
+
+Schedule and throughput
+=======================
+
+The rates of the engines are: one window read a cycle (four horizontal
+outputs, one in each lane), one vertical output per lane a cycle, and four
+residuals a cycle into each SATD engine. The worst-case work of one 8x8 block
+is given below.
+
+===== ========== =================== =================
+Stage Candidates Horizontal (cycles) Vertical (cycles)
+===== ========== =================== =================
+A     9          60                  96
+B     8          120                 128
+C     3          120                 48
+Block 20         300                 272
+===== ========== =================== =================
+
+The horizontal engine is the bottleneck. Within a round, the stage B job of
+the first context waits for its stage A winner, which comes about 175 cycles
+after its horizontal job starts, while the other context's stage A fills 60
+of them. The round of two 8x8 blocks then takes about 655 cycles, or 328 a
+block, against the 360 required. The workload measures it.
+
+A block of more than one tile runs each stage over all its tiles before the
+stage winner is chosen, so a tile costs about the sum of the stage maxima
+(344 cycles) and its winner latency is hidden only at stage changes.
+
+Memories
+========
+
+The 32 macros are the kit's, behind wrappers, as listed below.
+
+============== ===== ===================== =============== ==========================================
+Use            Count Macro                 Size (um)       Organization
+============== ===== ===================== =============== ==========================================
+Window         16    ``fakeram_256x64``    16.72 x 42.00   2 buffers x 8 banks; word ``w`` (six samples)
+                                                           of row ``Y`` in bank ``w mod 8`` at address
+                                                           ``2Y + w div 8``
+Original       6     ``fakeram_256x64``    16.72 x 42.00   2 buffers x 3 banks; word ``w`` (0 to 10) of
+                                                           row ``cy`` in bank ``w mod 3`` at address
+                                                           ``4cy + w div 3``
+Coefficients   4     ``fakeram7_128x64``   16.72 x 21.60   horizontal pair and vertical pair; address
+                                                           ``16 s + p``; taps 0 to 5 in the first
+                                                           macro, 6 to 11 in the second, tap ``k`` in
+                                                           bits ``10(k mod 6) + 9`` to ``10(k mod 6)``
+H-to-V         4     ``fakeregfile_64x64`` 8.36 x 28.00    one per lane, 1R1W
+Queues         2     ``fakeregfile_64x64`` 8.36 x 28.00    descriptor and result, one entry a word
+============== ===== ===================== =============== ==========================================
+
+A word holds six samples, sample ``e`` in bits ``10e + 9`` to ``10e``; bits
+63 to 60 are zero. A read of 15 samples touches at most four consecutive
+words, which lie in four different banks. The design never reads a 1R1W
+entry in the cycle it is written.
+
+Clocks, resets and crossings
+============================
+
+The engine, the memories and the tables run on ``clk``. The AHB-Lite slave
+runs on ``hclk``. Table and coefficient accesses cross from ``hclk`` to
+``clk`` by a four-phase request and acknowledge. The request's address, data
+and direction are held stable from before the request rises until the
+acknowledge is seen, and take no reset. On the clk side the read data and
+outcome registers take no reset either, and change only while an access is
+performed, before the acknowledge rises. ``req``, ``ack`` and the two status
+bits cross through two-flop synchronizers. No other signal crosses.
+
+``rst_n`` is synchronized, assertion and release alike, by two clk flops, and
+only the synchronizer's output resets the clk logic and gates the ports. A
+reset that asserts between clock edges therefore reaches every flop, SRAM
+enable and port on the same edge. ``hresetn`` is combined with a two-flop copy
+of itself, so that its assertion takes effect on an hclk edge while its
+release, which AHB-Lite makes synchronous, takes effect at once. The hclk
+logic then accepts an address phase in the first cycle after the release.
+
+All other flops take their domain's reset synchronously, so that every flop
+but the reset synchronizers can be a scan flop. While the clk reset is active,
+every clock gate is forced open, so gated registers see reset edges however
+their enables power up. ``scan_mode`` holds both internal resets inactive and
+the SRAM enables off.
+
+The minimum lengths of doc/interface.rst follow from these paths. ``rst_n``
+needs two edges in the synchronizer, at least four edges of internal reset
+with the gates open, and the hclk side's two-flop view of it (three hclk
+cycles, 7.5 ns, or 11 clk cycles), which gives 17 clk cycles; 32 are
+required. ``hresetn`` needs two hclk edges to assert, and the clk side must
+finish an access it has started (at most 12 clk cycles, 8.6 ns), see the
+request fall (three clk cycles) and drop its acknowledge, which the hclk side
+sees two hclk edges later. That is at most 9 hclk cycles; 16 are required.
+
+Test
+====
+
+Every flop except those of the two reset synchronizers is a mux-scan flop.
+ASAP7's scan flop ``SDFHx*`` has only an inverted output, so chains invert
+at every stage and the shift simulation allows for it. Chains are split by
+clock domain, hold at most 300 flops each, and are stitched by location after
+global placement. No chain ends on a synchronizer's first stage. The chain
+count is set from the first synthesis so that no chain holds more than 285
+flops.
+
+In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1,
+``scan_mode`` holds the resets inactive and the SRAM enables off, and
+``scan_en`` is the test enable of every clock gate. In ``func`` both are 0.
+Each lane and each SATD engine has its own clock gate.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.4:1 whose core holds the macros and the scan
+netlist's cells at 63% utilization. The macros take 18,298 um2 (22 x 702.24,
+4 x 361.15 and 6 x 234.08). With about 15,000 um2 of cells the core is about
+272 x 194 um. It is fixed at RTL freeze from the frozen netlist.
+
+The 26 large macros stand in six columns along the west edge, in the order
+of the data flow, with the pins of each pair facing a shared channel. The
+columns are given below from the west.
+
+====== ============================================== ============ =========
+Column Contents                                       Pins face    Channel
+====== ============================================== ============ =========
+W1     window buffer 0, banks 0 to 3                  east         A
+W2     window buffer 0, banks 4 to 7                  west         A
+W3     window buffer 1, banks 0 to 3                  east         B
+W4     window buffer 1, banks 4 to 7                  west         B
+O1     original buffer 0, horizontal coefficient pair east         C
+O2     original buffer 1, vertical coefficient pair   west         C
+====== ============================================== ============ =========
+
+Channel A holds buffer 0's bank select and fill staging, channel B buffer 1's
+bank select, the buffer select and the alignment, and channel C the original
+and coefficient read registers. East of the macro region the four lanes are
+stacked south to north, each beside its H-to-V register file. The cost unit,
+sequencer and control sit at the east edge, with the queue register files at
+the north-east corner. Pins: ``ref_`` and ``org_`` west, ``desc_`` and
+``res_`` north, ``ahb_`` south, the clocks and resets at the south end of the
+east edge, ``scan_`` east.
+
+Clock tree and power grid
+=========================
+
+``clk`` enters at the south-east corner. A trunk on M6 and M7, at double
+width and spacing, runs from there to the middle of the lanes and west to the
+macro columns, and the tree builder makes the leaves. Clock buffers and gates
+are LVT. Each clock gate sits at a trunk tap, and every ungated tap has an
+always-enabled gate of the same size, so that all leaves have equal depth.
+The SRAM clock pins join the register tree after it is built. ``hclk`` has a
+small tree in the east.
+
+The insertion budget at the slow corner is 30 ps at the root, 150 ps on the
+trunk, 60 ps in the gate and 115 ps in the leaves, 355 ps in all against the
+380 ps limit, with skew held to 60 ps.
+
+Signals route on M1 to M7. The grid has M1 rails and straps on M5 to M9, with
+the supply pins on M9 over the whole block; M5 straps cross each SRAM's M4
+supply pins. The static drop must stay within 3% per rail with 3 mW per
+256x64 macro and 1.5 mW per other macro.
+
+Timing at the known risks
+=========================
+
+The budget is 714 ps less 21 ps of setup uncertainty, with 5% derates on
+cells and nets and 10% on the SRAMs, which have a typical view only. The plan
+for each risky path is given below.
+
+==================== ==========================================================
+Path                 Plan
+==================== ==========================================================
+Window read          macro clock to output (218 ps, 240 derated) and the 8-way
+                     bank select into a register in the channel; buffer select
+                     and alignment take the next cycles, and the row is
+                     registered again at the lanes
+Coefficient fanout   the taps are registered in channel C, then once per lane;
+                     each copy feeds that lane's 12 multipliers
+Filter adder trees   partial products compressed across the taps over
+                     pipelined stages, with RVT and LVT flops only
+Running minimum      the registered 22-bit cost against the registered minimum,
+                     compare and select only
+Stage turnaround     the winner feeds the next stage's first window read
+                     through registers in the sequencer
+Clock diagonal       the trunk above, balanced into the west columns
+Ports                fill registers at the west edge, queue registers at the
+                     north-east
+==================== ==========================================================
+
+Approved cell list
+==================
+
+A script makes the list at build time from the installed Liberty and LEF. It
+drops logic cells below x1 drive (every ``xp`` cell, among them the half adder
+and the HB hold buffers), SLVT flops, latches and clock gates, and AO, AOI, OA
+and OAI cells with more than six inputs, counted from Liberty's pins. Tap,
+fill and decap cells have no logic function and stay on the list. Tie cells
+are x1. Synthesis and every repair use only listed cells. The instance audit
+counts SLVT over standard-cell instances without taps, fill and decap, which
+is the stricter count, and allows at most 28%.
+
+Hold is repaired with the slowest listed buffer, since no HB cell is listed.
+
+Size and sign-off
+=================
+
+The design is one flat level. ``LANES`` stays at 4 unless the first synthesis
+exceeds the sign-off machine's capacity of about 110,000 cells, because three
+lanes cannot meet the 360-cycle goal: the horizontal passes of stages B and
+C alone would take at least 320 cycles. The locked limits hold the kit, a cell ceiling, the
+clocks by mode, the port budgets in ``func``, the 3% drop, M7 as the top
+signal layer, the macro powers and the throughput goal. The outline joins
+them at RTL freeze. The project's own scripts measure skew, insertion delay,
+utilization, outline, pin sides, macro orientation, chain lengths, the
+approved list and the SLVT share, and run the scan shift and four-state reset
+simulations. The block is a single level, so flat timing across a hierarchy
+does not apply.
