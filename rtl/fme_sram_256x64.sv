@@ -1,0 +1,28 @@
+// =============================================================================
+// fme_sram_256x64.sv   Single-port 256 x 64 SRAM wrapper
+// =============================================================================
+
+module fme_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic chip_enable;
+
+  assign chip_enable = en & ~scan_mode;
+
+  fakeram_256x64 u_macro (
+    .clk      (clk),
+    .ce_in    (chip_enable),
+    .we_in    (we),
+    .addr_in  (addr),
+    .wd_in    (wdata),
+    .rd_out   (rdata)
+  );
+
+endmodule
