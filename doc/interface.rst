@@ -218,9 +218,13 @@ Item                          Behaviour
                               the third clk edge after the release.
 ``rst_n`` minimum length      32 clk cycles (covers the synchronizer, four cycles of
                               reset with the gates open, and the hclk side seeing it)
-``hresetn`` assertion         Synchronized by two hclk flops, which delay only the
-                              assertion. The request is dropped; its address, data and
-                              direction keep their values.
+``hresetn`` assertion         Synchronized by two hclk flops and held by a third, which
+                              delay only the assertion. The internal reset is active
+                              after the third hclk edge that sees ``hresetn`` low, and
+                              the AHB outputs hold their idle values from the fourth.
+                              Until then the slave goes on as before. The request is
+                              dropped; its address, data and direction keep their
+                              values.
 ``hresetn`` release           Immediate, as AHB-Lite releases it on an hclk edge; an
                               address phase is accepted in the first cycle after it.
 ``hresetn`` minimum length    16 hclk cycles (covers the synchronizer, the clk side
