@@ -1,0 +1,17 @@
+# =============================================================================
+# tools.mk   Tool commands for synthesis, layout and simulation
+# =============================================================================
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# every tool the flow names must be installed
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tools-check
