@@ -67,7 +67,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/achillea_fme_func.sdc"
     ]

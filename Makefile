@@ -1,0 +1,47 @@
+# =============================================================================
+# Makefile   Achillea-FME build, flow and sign-off
+# =============================================================================
+
+BUILD   := build
+CONFIG  := signoff/achillea_fme.toml
+THREADS ?= 8
+
+export TMPDIR := /tmp
+
+all: place
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Verification
+# -----------------------------------------------------------------------------
+
+# RTL checks and the testbench, as CI runs them
+test:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+# -----------------------------------------------------------------------------
+# Flow checks
+# -----------------------------------------------------------------------------
+
+early: $(BUILD)/layout/place.def
+	signoff run $(CONFIG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early
+
+check-floorplan: $(BUILD)/layout/place.def
+	$(FLOORPLAN_CHECK) $(BUILD)/layout/place.def
+
+cells: $(BUILD)/cells/approved.txt
+
+$(BUILD)/cells/approved.txt: scripts/approved_cells.tcl
+	mkdir -p $(BUILD)/cells
+	tclsh scripts/approved_cells.tcl $(BUILD)/cells
+
+ci-flow: synth place early check-floorplan
+
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+
+.PHONY: all test mutants early check-floorplan cells ci-flow signoff

@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# achillea_fme.toml   Sign-off configuration of the flat block
+# -----------------------------------------------------------------------------
+
+include  = "signoff/achillea_fme.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/achillea_fme.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/achillea_fme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/achillea_fme_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros and their models
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# -----------------------------------------------------------------------------
+
+# The AHB reset is released on an hclk edge and timed like the AHB inputs
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 1.125]
+
+# Shift mode keeps the functional budgets; this floor covers every port
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+# Drivers and loads of every port, as doc/interface.rst states
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# -----------------------------------------------------------------------------
+# Scan, added after synthesis
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# -----------------------------------------------------------------------------
+# Crossings between clk and hclk, and the asynchronous reset
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the engine reset asserts asynchronously and enters its two-flop synchronizer only"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode holds the internal engine reset inactive during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_ahb.req"]
+reason = "request of the table handshake, hclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_table.ack"]
+reason = "acknowledge of the table handshake, clk to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.status_clk"]
+reason = "engine busy and engine in reset, read in STATUS on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_ahb.req_addr", "u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata"]
+reason = "held stable from before the request rises until the acknowledge is seen; taken when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_table.reply_error", "u_ctrl.u_table.reply_rdata"]
+reason = "written before the acknowledge rises and held until the next access; taken when the synchronized acknowledge is seen"
