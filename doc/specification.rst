@@ -321,7 +321,7 @@ Path                         Cycles    Meaning
 ``ORG_LAT``                  3         tile read command to its first row
 ``H_LAT``                    6         lane input to the H-to-V write of that sample's word
 ``V_LD_LAT``                 2         column load command to the word being usable
-``V_LAT``                    5         vertical output command to the predicted samples
+``V_LAT``                    6         vertical output command to the predicted samples
 ============================ ========= =====================================================
 
 Schedule and throughput
