@@ -77,9 +77,10 @@ read_sdc -read_dir /opt/signoff constraints/achillea_fme_func.sdc
 # latency says so; the estimate of the tree would otherwise shift them.
 set_clock_latency 0 [all_clocks]
 
-# Synthesis takes 5% more late cell derate than sign-off, which leaves room
-# for what placement and the clock tree lose.
-set_timing_derate -late 1.10 -cell_delay
+# Synthesis takes 10% more late cell derate than sign-off, which leaves room
+# for what placement and the clock tree lose. With 5% the placed design
+# missed by 41 ps on ripple adders that synthesis had sized to the estimate.
+set_timing_derate -late 1.15 -cell_delay
 
 # SLVT cells count 15% larger than their LVT twins, which keeps SLVT to the
 # paths that need it and well under the 28% cap.
