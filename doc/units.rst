@@ -89,7 +89,9 @@ gives ``out_prim``, the vertical filter of column register indices
 ``v_start`` to ``v_start + 11`` (``clip10((x + 8) >> 4)`` of index
 ``v_start + 5`` when ``v_bypass``), and ``out_sec``,
 ``clip10((x + 8) >> 4)`` of index ``v_sec_idx``. Outputs are don't-care in
-cycles without a command.
+cycles without a command. The lane reads the column register in the command
+cycle, so a load into a bank may be issued from the cycle before the last
+output command that reads it.
 
 Each lane has its own clock gate, enabled while any input command or any
 stage of its pipelines is valid, and always during reset. ``scan_en`` is the
@@ -135,9 +137,16 @@ drives all command streams above. It delays each ``vtag_t`` by ``V_LAT`` to
 give ``vo_valid`` and ``vo_tag`` aligned with the lane outputs. It issues
 ``release`` pulses to the window and original when a CTU finishes, as the
 interface document states, and admits a block only while the result queue has
-a free entry for it and for every block in flight. ``idle`` is 1 when no
-context holds a block, no job is pending in the cost unit and no
-``ctu_end`` descriptor is waiting.
+a free entry for it and for every block in flight. A round starts when the
+last window read of the previous round is issued (the specification, Work
+units). ``idle`` is 1 when no context holds a block, no block is in flight,
+no descriptor waits in the sequencer's own register and no ``ctu_end``
+descriptor is waiting.
+
+A buffer is released at least eight cycles after the last read of it. Before
+a block or a ``ctu_end`` of the next CTU may use a buffer again, the
+sequencer waits until that buffer's release has been issued and its full bits
+have been seen low, so a stale full bit is never taken for the next fill.
 
 Queues
 ======

@@ -1,0 +1,135 @@
+# =============================================================================
+# settings.tcl   Layout settings by stage of the flow
+# =============================================================================
+
+set design_name         achillea_fme
+set site_name           asap7sc7p5t
+set tap_master          TAPCELL_ASAP7_75t_R
+set tie_low_master      TIELOx1_ASAP7_75t_R
+set tie_low_pin         L
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline from the scan netlist's cell area and the macros
+set core_utilization    0.63
+set aspect_ratio        1.4
+set core_margin         2.16
+
+# Rows and M4 tracks share a 2.16 um period, so the outline, the margin and the
+# macro rows are kept on it and every macro pin lands on a track.
+set vertical_grid       2.16
+set horizontal_grid     0.432
+set track_pitch         0.048
+
+# Halo without rows around every macro. Row pieces narrower than
+# row_min_width would get no tap, so they are dropped.
+set macro_halo          1.08
+set row_min_width       14.0
+
+# Channels between the pin edges of a column pair
+set channel_width(A)    17.28
+set channel_width(B)    25.92
+set channel_width(C)    17.28
+set channel_density     60
+
+# Macro columns from the west edge. Each entry gives the column, the side
+# that its pins face, and instance patterns from south to north. A pattern
+# matches the instance name without escapes and captures the sort index.
+set macro_columns {
+    W1 east {
+        fakeram_256x64  {^u_window\.g_buffer\[0\]\.g_bank\[([0-3])\]\.}
+    }
+    W2 west {
+        fakeram_256x64  {^u_window\.g_buffer\[0\]\.g_bank\[([4-7])\]\.}
+    }
+    W3 east {
+        fakeram_256x64  {^u_window\.g_buffer\[1\]\.g_bank\[([0-3])\]\.}
+    }
+    W4 west {
+        fakeram_256x64  {^u_window\.g_buffer\[1\]\.g_bank\[([4-7])\]\.}
+    }
+    O1 east {
+        fakeram_256x64  {^u_original\.g_buffer\[0\]\.g_bank\[([0-2])\]\.}
+        fakeram7_128x64 {^u_coef\.g_macro\[([01])\]\.u_h_table\.}
+    }
+    O2 west {
+        fakeram_256x64  {^u_original\.g_buffer\[1\]\.g_bank\[([0-2])\]\.}
+        fakeram7_128x64 {^u_coef\.g_macro\[([01])\]\.u_v_table\.}
+    }
+}
+set column_counts       {W1 4 W2 4 W3 4 W4 4 O1 5 O2 5}
+
+# Channel that each column pair faces
+set column_channels     {W1 A W2 A W3 B W4 B O1 C O2 C}
+
+# H-to-V register files, one per lane, in the lane bands east of the columns
+set lane_macro          fakeregfile_64x64
+set lane_pattern        {^g_lane\[([0-3])\]\.u_lane\.}
+set lane_count          4
+set lane_offset         30.24
+
+# Queue register files at the north-east corner, west to east
+set queue_macro         fakeregfile_64x64
+set queue_patterns      {{^u_desc_queue\.} {^u_result_queue\.}}
+set queue_gap           17.28
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Edge of each port prefix. The clock and reset ports share the south end of
+# the east edge, within clock_pin_span of the corner.
+set pin_sides {
+    ref_      west
+    org_      west
+    desc_     north
+    res_      north
+    ahb_      south
+    scan_     east
+    clk       east
+    rst_n     east
+    hclk      east
+    hresetn   east
+}
+set clock_pins          {clk rst_n hclk hresetn}
+set clock_pin_span      12.0
+set pin_layer_horizontal M6
+set pin_layer_vertical   M5
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
+set supply_pin_layer    M9
+
+# -----------------------------------------------------------------------------
+# Placement and routing layers
+# -----------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M7
+set place_density       0.68
+set max_utilization     0.70
+
+# Repair keeps to the flavours that synthesis maps to. The SRAM flavour is
+# slow and serves hold buffers only, from the clock tree on.
+set repair_dont_use     {*_ASAP7_75t_SRAM}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Flops outside these instances become scan flops
+set scan_excluded       {u_rst_sync u_hrst_sync}
+set scan_enable_port    scan_en
+set scan_ties_per_cell  16
+set scan_chain_max      300
+
+# The chains are stitched by location after global placement, in a stage
+# that is still to come. Until it exists this stays 0, and the floorplan
+# check reports unstitched chains without failing.
+set scan_stitched       0
