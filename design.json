@@ -57,7 +57,33 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "achillea_fme_tb",
+    "files": [
+      "model/fme_model.sv",
+      "tests/cases/fme_model_cases.sv",
+      "tb/fme_stream_source.sv",
+      "tb/fme_ahb_master.sv",
+      "tb/fme_ahb_checker.sv",
+      "tb/achillea_fme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=sizes +seed=2",
+      "+test=edges +seed=3",
+      "+test=stream +seed=4",
+      "+test=stream +seed=5",
+      "+test=registers +seed=6",
+      "+test=race +seed=7",
+      "+test=clk_reset +seed=8",
+      "+test=bus_reset +seed=9",
+      "+test=both_resets +seed=10"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fme_model.sv",
   "macros": [
