@@ -28,6 +28,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 repair_design
 
+# Setup repair sizes and buffers the long wires that global placement leaves
+# between the lanes and the window, ahead of the repair after the tree
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
