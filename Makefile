@@ -21,7 +21,7 @@ test:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
 # -----------------------------------------------------------------------------
 # Flow checks
@@ -39,7 +39,7 @@ $(BUILD)/cells/approved.txt: scripts/approved_cells.tcl
 	mkdir -p $(BUILD)/cells
 	tclsh scripts/approved_cells.tcl $(BUILD)/cells
 
-ci-flow: synth place early check-floorplan
+ci-flow: synth place early check-floorplan check-floorplan-bad
 
 signoff:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full

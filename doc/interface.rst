@@ -49,8 +49,15 @@ Port                Dir   Width Clock Function
 ``scan_out``        out   N     both  scan chain outputs, 0 in the RTL
 =================== ===== ===== ===== =======================================================
 
-``N`` is the scan chain count, set from the flop count of the first synthesis.
-Chain 0 holds the hclk flops and the other chains the clk flops.
+``N`` is the scan chain count, 72, set from the flop count of synthesis
+(18,843 flops) so that no chain holds more than 285. Chain 0 holds the hclk
+flops and the other 71 chains the clk flops.
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+as loaded by 4 fF. The port budgets are those of the specification: ``ref_``
+and ``org_`` 285 ps, ``desc_`` and ``res_`` 357 ps, ``ahb_`` and ``hresetn``
+1.125 ns, in and out, counted from the mean clock arrival at the registers.
+In ``shift`` the same budgets apply, and the scan ports have 3.0 ns.
 
 Values while idle
 -----------------
