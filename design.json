@@ -70,7 +70,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 4,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=sizes +seed=2",
