@@ -38,7 +38,7 @@ The table below lists every finding.
      - Outputs still come from registers, but ``res_ready`` and the AHB
        address-phase inputs may drive their next state. Receiving ports use a
        two-entry skid buffer with a registered ready.
-     - ``backpressure``, ``ahb``
+     - ``stream``, ``registers``
    * - R2
      - Stage A costs the +1/2 candidates on a grid shifted by one column.
      - serious
@@ -60,25 +60,25 @@ The table below lists every finding.
      - serious
      - Superseded by R18: ready and valid outputs are gated by the
        synchronized reset, which also resets all logic on the same edge.
-     - ``reset_clk``
+     - ``clk_reset``
    * - R5
      - AHB transfers in the first two cycles after ``hresetn`` rises are lost.
      - serious
      - The release of ``hresetn`` acts at once (R18).
-     - ``reset_hclk``
+     - ``bus_reset``
    * - R6
      - An hclk reset clears the request fields in mid-handshake and a wrong
        entry is written.
      - serious
      - Address, data and direction take no reset; only the request flop does.
-     - ``reset_hclk``
+     - ``bus_reset``
    * - R7
      - A clk reset during a table access stalls the bus or reports ERROR for a
        write that took effect.
      - serious
      - The hclk side ends the access with ERROR when it sees the clk side in
        reset; a write is done fully or not at all, and either is allowed.
-     - ``reset_clk``
+     - ``clk_reset``
    * - R8
      - The busy check races descriptor acceptance, so a block runs on mixed
        coefficients.
@@ -107,12 +107,12 @@ The table below lists every finding.
        silently.
      - minor
      - The exact range is specified and the result has a ``clamped`` flag.
-     - ``clamp``
+     - ``edges``
    * - R13
      - A CTU with no descriptors never frees its buffers.
      - minor
      - A ``ctu_end`` descriptor finishes a CTU without a block.
-     - ``ctu``
+     - ``stream``
    * - R14
      - Four costs finish in one cycle, which one compare cannot take.
      - minor
@@ -141,27 +141,27 @@ The table below lists every finding.
      - serious
      - ``rst_n`` is synchronized on both edges and only the synchronizer's
        output resets and gates; ``hresetn`` is ORed with its two-flop copy.
-     - ``reset_clk``, ``reset_hclk``, ``reset_both``
+     - ``clk_reset``, ``bus_reset``, ``both_resets``
    * - R19
      - Closed clock gates keep the lanes and SATD engines from seeing reset
        edges after power-up.
      - serious
      - Every clock gate is forced open while the clk reset is active; the
        minimum reset length covers it.
-     - ``reset_both`` (random start state); four-state reset simulation
+     - ``both_resets`` (random start state); four-state reset simulation
    * - R20
      - A ``ctu_end`` descriptor frees buffers before its fills complete or
        while earlier blocks still read them.
      - serious
      - It is processed in order and frees only when both fills are complete
        and every earlier block has its result.
-     - ``ctu``
+     - ``stream``
    * - R21
      - A clk reset clears read data that the hclk side is about to take.
      - serious
      - Read data and outcome registers take no reset and change only while an
        access is performed.
-     - ``reset_clk``
+     - ``clk_reset``
    * - R22
      - The clock insertion budget adds up to 395 ps against 380 ps.
      - minor

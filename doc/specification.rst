@@ -345,11 +345,13 @@ The horizontal engine is the bottleneck. Within a round, the stage B job of
 the first context waits for its stage A winner, which comes about 175 cycles
 after its horizontal job starts, while the other context's stage A fills 60
 of them. The round of two 8x8 blocks then takes about 655 cycles, or 328 a
-block, against the 360 required. The workload measures it.
+block, against the 360 required. The workload run of the testbench measures
+323 cycles a block (commit 3c70b9b).
 
 A block of more than one tile runs each stage over all its tiles before the
-stage winner is chosen, so a tile costs about the sum of the stage maxima
-(344 cycles) and its winner latency is hidden only at stage changes.
+stage winner is chosen, so a tile costs at most about the sum of the stage
+maxima (344 cycles). The sizes run measures 323 cycles an 8x8 tile over
+mixed sizes up to 32x32 (commit 3c70b9b).
 
 Memories
 ========

@@ -28,11 +28,11 @@ The table below gives the targets against the latest measured figures.
 |---|---|---|---|
 | Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload`, commit 3c70b9b |
 | Throughput, 32x32 blocks | recorded | 323 cycles an 8x8 tile | bench `sizes`, commit 3c70b9b |
-| Cells (synthesized) | 170,000 ceiling, about 85,000 planned | 104,747 | run 05 |
-| SLVT share | at most 28% | 9.8% (synthesis) | run 05 |
-| Off-list instances | 0 | 0 (synthesis) | run 05 |
-| clk setup at SS, placed | 0 at sign-off; -36 ps at placement | see runs/runs.rst | latest run |
-| Outline | 1.4:1 at 63% | 278.2 x 198.7 um, 0.629 | run 05 |
+| Cells (synthesized) | 170,000 ceiling, about 85,000 planned | 104,658 | run 07 |
+| SLVT share | at most 28% | 8.1% (synthesis) | run 07 |
+| Off-list instances | 0 | 0 (synthesis) | run 07 |
+| clk setup at SS, placed, ideal clocks | 0 at sign-off; -36 ps at placement | +7.6 ps | run 07, commit e8cb2f9 |
+| Outline | 1.4:1 at 63% | 284.256 x 203.040 um, 0.623 | run 07 (trial until RTL freeze) |
 | clk skew, insertion | 60 ps, 380 ps | not yet built | |
 | Static IR drop | 3% per rail | not yet measured | |
 | Sign-off | SIGNOFF PASS | lock, design, bench, early checks pass | CI |
