@@ -11,7 +11,7 @@ SYNTH_NETLIST  ?= $(BUILD)/synth/achillea_fme.v
 LAYOUT_SDC     ?= constraints/achillea_fme_func.sdc
 APPROVED_CELLS ?= $(BUILD)/cells/approved.txt
 
-LAYOUT_STAGES  := floorplan pdn scan_swap place
+LAYOUT_STAGES  := floorplan pdn scan_swap place cts
 
 # Variables that the stage scripts read, as the ORFS flow names them
 LAYOUT_ENV = \
@@ -28,6 +28,7 @@ floorplan_inputs := $(LAYOUT_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST)
 pdn_inputs       := $(LAYOUT_COMMON) flow/pdn.tcl $(LAYOUT)/floorplan.odb
 scan_swap_inputs := $(LAYOUT_COMMON) flow/scan_swap.tcl $(LAYOUT)/pdn.odb
 place_inputs     := $(LAYOUT_COMMON) flow/place.tcl $(LAYOUT)/scan_swap.odb
+cts_inputs       := $(LAYOUT_COMMON) flow/cts.tcl $(LAYOUT)/place.odb
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -78,4 +79,26 @@ check-floorplan-bad: $(LAYOUT)/place.def
 
 place: $(LAYOUT)/place.def $(LAYOUT)/place.png
 
-.PHONY: place layout-sums check-floorplan-bad
+# -----------------------------------------------------------------------------
+# Clock tree and its check
+# -----------------------------------------------------------------------------
+
+CLOCK_CHECK ?= env PLATFORM_DIR=$(PLATFORM_DIR) sh -c 'CLOCK_DEF=$$0 openroad -no_splash -threads 4 -exit scripts/clock_report.tcl'
+
+cts: $(LAYOUT)/cts.def
+
+check-clock: $(LAYOUT)/cts.def
+	$(CLOCK_CHECK) $(LAYOUT)/cts.def
+
+# The check must fail on a layout with one register clock pin left open
+check-clock-bad: $(LAYOUT)/cts.def
+	@mkdir -p $(LAYOUT)/bad
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(LAYOUT)/cts.def BAD_DEF=$(LAYOUT)/bad/clock_pin_open.def \
+		openroad -no_splash -threads 2 -exit tests/cases/clock_pin_disconnected.tcl > $(LAYOUT)/bad/clock_pin_open.log 2>&1
+	@if $(CLOCK_CHECK) $(LAYOUT)/bad/clock_pin_open.def > $(LAYOUT)/bad/clock_check.log 2>&1; then \
+		echo "check-clock-bad: the open clock pin passed"; exit 1; fi
+	@grep -q '^FAIL  sinks:clocked .* 1 without a clock' $(LAYOUT)/bad/clock_check.log \
+		|| { cat $(LAYOUT)/bad/clock_check.log; echo "check-clock-bad: wrong failure"; exit 1; }
+	@echo "check-clock-bad: the open clock pin fails as it must"
+
+.PHONY: place cts check-clock check-clock-bad layout-sums check-floorplan-bad
