@@ -23,11 +23,14 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold     Overflow DRC   Cells    
 05   a0d4c38   placement  -103.4    -1,476     +24      --       --    104,747    `03-05-rtl-timing`_
 06   9736076   placement  -54.5     --         +17      17       --    104,664    `06-07-setup-repair`_
 07   e8cb2f9   placement  +7.6      0          +24      22       --    104,658    `06-07-setup-repair`_
+08   2ef48f9   clock tree +5.2      0          +7 (FF)  --       --    104,658    `08-first-clock-tree`_
 ==== ========= ========== ========= ========== ======== ======== ===== ========== =========================
 
-No run has reached the clock tree or routing yet, so no DRC count exists.
+No run has reached routing yet, so no DRC count exists. Run 08 is a trial of
+the clock tree stage outside CI.
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-05-rtl-timing: 03-05-rtl-timing.rst
 .. _06-07-setup-repair: 06-07-setup-repair.rst
+.. _08-first-clock-tree: 08-first-clock-tree.rst
