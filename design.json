@@ -81,7 +81,8 @@
       "+test=race +seed=7",
       "+test=clk_reset +seed=8",
       "+test=bus_reset +seed=9",
-      "+test=both_resets +seed=10"
+      "+test=both_resets +seed=10",
+      "+test=scan_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
