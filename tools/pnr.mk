@@ -11,7 +11,7 @@ SYNTH_NETLIST  ?= $(BUILD)/synth/achillea_fme.v
 LAYOUT_SDC     ?= constraints/achillea_fme_func.sdc
 APPROVED_CELLS ?= $(BUILD)/cells/approved.txt
 
-LAYOUT_STAGES  := floorplan pdn scan_swap place cts
+LAYOUT_STAGES  := floorplan pdn scan_swap place scan_stitch cts route eco final
 
 # Variables that the stage scripts read, as the ORFS flow names them
 LAYOUT_ENV = \
@@ -24,11 +24,15 @@ LAYOUT_ENV = \
 
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC) $(APPROVED_CELLS)
 
-floorplan_inputs := $(LAYOUT_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST)
-pdn_inputs       := $(LAYOUT_COMMON) flow/pdn.tcl $(LAYOUT)/floorplan.odb
-scan_swap_inputs := $(LAYOUT_COMMON) flow/scan_swap.tcl $(LAYOUT)/pdn.odb
-place_inputs     := $(LAYOUT_COMMON) flow/place.tcl $(LAYOUT)/scan_swap.odb
-cts_inputs       := $(LAYOUT_COMMON) flow/cts.tcl $(LAYOUT)/place.odb
+floorplan_inputs    := $(LAYOUT_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST)
+pdn_inputs          := $(LAYOUT_COMMON) flow/pdn.tcl $(LAYOUT)/floorplan.odb
+scan_swap_inputs    := $(LAYOUT_COMMON) flow/scan_swap.tcl $(LAYOUT)/pdn.odb
+place_inputs        := $(LAYOUT_COMMON) flow/place.tcl $(LAYOUT)/scan_swap.odb
+scan_stitch_inputs  := $(LAYOUT_COMMON) flow/scan_stitch.tcl $(LAYOUT)/place.odb
+cts_inputs          := $(LAYOUT_COMMON) flow/cts.tcl $(LAYOUT)/scan_stitch.odb
+route_inputs        := $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/cts.odb
+eco_inputs          := $(LAYOUT_COMMON) flow/eco.tcl $(LAYOUT)/route.odb
+final_inputs        := $(LAYOUT_COMMON) flow/final.tcl $(LAYOUT)/eco.odb
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -85,7 +89,13 @@ place: $(LAYOUT)/place.def $(LAYOUT)/place.png
 
 CLOCK_CHECK ?= env PLATFORM_DIR=$(PLATFORM_DIR) sh -c 'CLOCK_DEF=$$0 openroad -no_splash -threads 4 -exit scripts/clock_report.tcl'
 
+stitch: $(LAYOUT)/scan_stitch.def
+
 cts: $(LAYOUT)/cts.def
+
+route: $(LAYOUT)/route.def
+
+final: $(LAYOUT)/final.def
 
 check-clock: $(LAYOUT)/cts.def
 	$(CLOCK_CHECK) $(LAYOUT)/cts.def
@@ -101,4 +111,4 @@ check-clock-bad: $(LAYOUT)/cts.def
 		|| { cat $(LAYOUT)/bad/clock_check.log; echo "check-clock-bad: wrong failure"; exit 1; }
 	@echo "check-clock-bad: the open clock pin fails as it must"
 
-.PHONY: place cts check-clock check-clock-bad layout-sums check-floorplan-bad
+.PHONY: place stitch cts route final check-clock check-clock-bad layout-sums check-floorplan-bad
