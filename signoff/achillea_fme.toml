@@ -6,10 +6,14 @@ include  = "signoff/achillea_fme.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The build folder can be moved for a trial: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/achillea_fme.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "$build/synth/achillea_fme.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
