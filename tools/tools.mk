@@ -5,6 +5,7 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/netsim.mk
 
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 
