@@ -30,8 +30,8 @@ mutants:
 early: $(BUILD)/layout/place.def
 	signoff run $(CONFIG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early
 
-check-floorplan: $(BUILD)/layout/place.def
-	$(FLOORPLAN_CHECK) $(BUILD)/layout/place.def
+check-floorplan: $(BUILD)/layout/scan_stitch.def
+	$(FLOORPLAN_CHECK) $(BUILD)/layout/scan_stitch.def
 
 cells: $(BUILD)/cells/approved.txt
 

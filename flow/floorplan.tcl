@@ -238,13 +238,24 @@ foreach bterm [$block getBTerms] {
 }
 
 foreach prefix [dict keys $side_names] {
-    set side [dict get $pin_sides $prefix]
-    if {$prefix eq "scan_"} {
-        set region "right:[expr {$core_y0 + $clock_pin_span + 2.0}]-$core_y1"
-    } else {
-        set region [dict get $edge_region $side]
+    if {$prefix ne "scan_"} {
+        set region [dict get $edge_region [dict get $pin_sides $prefix]]
+        set_io_pin_constraint -pin_names [dict get $side_names $prefix] -region $region
     }
-    set_io_pin_constraint -pin_names [dict get $side_names $prefix] -region $region
+}
+
+# Each chain is stitched in a band of rows at the height of its port pair,
+# chain 0 lowest, so both ends of a chain stay near its pins
+set scan_chains [llength [lsearch -all [dict get $side_names scan_] scan_in*]]
+set scan_y0 [expr {$core_y0 + $clock_pin_span + 2.0}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -regexp [dict get $side_names scan_] {^scan_(en|mode)$}] \
+    -region "right:$scan_y0-$core_y1"
+set scan_pitch [expr {($core_y1 - $scan_y0) / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set low  [expr {$scan_y0 + $chain * $scan_pitch}]
+    set high [expr {$low + $scan_pitch}]
+    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+        -region "right:$low-$high"
 }
 set_io_pin_constraint -pin_names $clock_pins \
     -region "right:$core_y0-[expr {$core_y0 + $clock_pin_span}]"

@@ -129,7 +129,34 @@ set scan_enable_port    scan_en
 set scan_ties_per_cell  16
 set scan_chain_max      300
 
-# The chains are stitched by location after global placement, in a stage
-# that is still to come. Until it exists this stays 0, and the floorplan
-# check reports unstitched chains without failing.
-set scan_stitched       0
+# Chains per clock, in the order of the scan ports: chain 0 on hclk, then
+# chains 1 to 71 on clk
+set scan_domains        {hclk 1 clk 71}
+
+# First stage of every synchronizer, by instance name. No chain may end on
+# one, because its output must feed the second stage alone.
+set scan_sync_first     {\.u_\w+_sync\.meta\M}
+
+# The chains are stitched by location after placement
+set scan_stitched       1
+
+# -----------------------------------------------------------------------------
+# Routing and finishing
+# -----------------------------------------------------------------------------
+
+# A quarter of every signal layer's capacity is held back for the pin access
+# and grid vias that the global router does not count. Without it the channel
+# C mouth reaches 120% of what detailed routing can fill; with it, 104%.
+set routing_layer_adjustment 0.25
+
+# Fill and decap cells, widest first. Every flavour is taken, because a gap
+# must be filled with the threshold implant of the cells beside it.
+set filler_patterns {
+    DECAPx10_ASAP7_75t_*
+    DECAPx6_ASAP7_75t_*
+    DECAPx4_ASAP7_75t_*
+    DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_*
+    FILLER_ASAP7_75t_*
+    FILLERxp5_ASAP7_75t_*
+}

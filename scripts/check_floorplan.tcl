@@ -516,9 +516,8 @@ result [expr {$plain_flops == 0}] scan:flops \
 result [expr {$enable_faults == 0}] scan:enable \
     [expr {$enable_faults ? "$enable_faults scan flops with SE not on $scan_enable_port, first $first_fault" : "every SE on $scan_enable_port"}]
 
-# Chains run from scan_in[k] through SI and QN, buffers and inverters
-# allowed, to scan_out[k]. A design is taken as stitched once any SI is
-# driven by something other than a tie cell.
+# A design is taken as stitched once any SI is driven by something other
+# than a tie cell
 set stitched 0
 foreach inst $scan_flops {
     set si [[$inst findITerm SI] getNet]
@@ -528,42 +527,50 @@ foreach inst $scan_flops {
     }
 }
 
-proc next_in_chain {net} {
-    set queue [list $net]
-    set found {}
-    set seen {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+# Scan flop output that drives a net through buffers and pairs of inverters,
+# or the input port behind it
+proc chain_driver {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inversions]
             }
         }
+        set driver ""
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" && [is_flop $inst]} {
-                lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-                set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    lappend queue $out
-                }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
         }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} {
+            return [list pin $driver $inversions]
+        }
+        if {[string match INV* [[$inst getMaster] getName]]} {
+            incr inversions
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    return $found
+    return [list none "" $inversions]
 }
+
+# Clock nets have thousands of pins, so each is traced once
+set clock_sources [dict create]
 
 proc clock_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} {
         return none
     }
-    lindex [source_of $net] 1
+    set name [$net getName]
+    if {![dict exists $::clock_sources $name]} {
+        dict set ::clock_sources $name [lindex [source_of $net] 1]
+    }
+    dict get $::clock_sources $name
 }
 
 if {!$stitched} {
@@ -571,52 +578,100 @@ if {!$stitched} {
     result [expr {!$scan_stitched}] scan:chains \
         [expr {$scan_stitched ? "not stitched, though the flow stitches the chains" : "not stitched; the flow stitches them at a later stage, so this is not yet a failure"}]
 } else {
+    # Chain clocks in port order
+    set chain_clocks {}
+    foreach {clock count} $scan_domains {
+        lappend chain_clocks {*}[lrepeat $count $clock]
+    }
+    set port_count [llength [lmap term [$block getBTerms] {
+        if {![string match {scan_out\[*\]} [$term getName]]} continue
+        set term
+    }]]
+
+    # Each chain is followed back from scan_out[k] through QN to SI links
     set chain_faults {}
-    set in_chain 0
+    set domain_faults {}
+    set end_faults {}
+    set owner [dict create]
+    set shared 0
     set lengths {}
-    foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {
-            if {![string match scan_in* [$term getName]]} continue
-            $term getName}]] {
-        set net [[$block findBTerm $bterm] getNet]
-        set length 0
-        set domains {}
-        set end ""
-        while {$net ne "NULL"} {
-            set next [next_in_chain $net]
-            if {[llength $next] != 1} {
-                lappend chain_faults "$bterm forks or stops after $length flops"
-                break
+    set domain_flops [dict create]
+    if {$port_count != [llength $chain_clocks]} {
+        lappend chain_faults "$port_count scan_out ports, [llength $chain_clocks] chains set"
+    }
+    for {set chain 0} {$chain < $port_count} {incr chain} {
+        set out_name "scan_out\[$chain\]"
+        set in_name "scan_in\[$chain\]"
+        set net [[$block findBTerm $out_name] getNet]
+        set members {}
+        while 1 {
+            lassign [chain_driver $net] kind object inversions
+            if {$inversions % 2} {
+                lappend chain_faults "$out_name has an odd number of inverters after [llength $members] flops"
             }
-            lassign [lindex $next 0] kind object
             if {$kind eq "port"} {
-                set end $object
+                if {$object ne $in_name} {
+                    lappend chain_faults "$out_name reaches $object, not $in_name"
+                }
                 break
             }
-            incr length
-            dict set domains [clock_of $object] 1
-            set net [[$object findITerm QN] getNet]
-            if {$length > [llength $scan_flops]} {
-                lappend chain_faults "$bterm loops"
+            if {$kind eq "none"} {
+                set at [expr {[llength $members] ? "the SI of [plain_name [[lindex $members end] getName]]" : "the port"}]
+                lappend chain_faults "$out_name stops at $at after [llength $members] flops"
                 break
             }
+            set inst [$object getInst]
+            set pin [[$object getMTerm] getName]
+            if {![string match SDF* [[$inst getMaster] getName]] || $pin ne "QN"} {
+                lappend chain_faults "$out_name reaches [plain_name [$inst getName]]/$pin after [llength $members] flops"
+                break
+            }
+            if {[dict exists $owner [$inst getName]]} {
+                incr shared
+                lappend chain_faults "$out_name runs into chain [dict get $owner [$inst getName]] at [plain_name [$inst getName]]"
+                break
+            }
+            dict set owner [$inst getName] $chain
+            lappend members $inst
+            set net [[$inst findITerm SI] getNet]
         }
-        incr in_chain $length
-        lappend lengths $length
-        if {$length > $target_chain_length} {
-            lappend chain_faults "$bterm holds $length flops"
+        lappend lengths [llength $members]
+        if {[llength $members] == 0} {
+            continue
         }
-        if {[dict size $domains] > 1} {
-            lappend chain_faults "$bterm mixes clocks [dict keys $domains]"
+
+        set clocks [lmap inst $members {clock_of $inst}]
+        foreach clock $clocks {
+            dict incr domain_flops $clock
         }
-        if {$end ne "" && [regsub {^scan_in} $bterm scan_out] ne $end} {
-            lappend chain_faults "$bterm ends at $end"
+        set clocks [lsort -unique $clocks]
+        set expected [lindex $chain_clocks $chain]
+        if {$clocks ne [list $expected]} {
+            lappend domain_faults "chain $chain on [join $clocks {, }], $expected expected"
+        }
+
+        # The port end is the last flop that shifts
+        set last [plain_name [[lindex $members 0] getName]]
+        if {[regexp $scan_sync_first $last]} {
+            lappend end_faults "chain $chain ends on $last"
         }
     }
-    if {$in_chain != [llength $scan_flops]} {
-        lappend chain_faults "$in_chain of [llength $scan_flops] scan flops in chains"
-    }
+
+    set loose [expr {[llength $scan_flops] - [dict size $owner]}]
     result [expr {[llength $chain_faults] == 0}] scan:chains \
-        [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[llength $lengths] chains, longest [tcl::mathfunc::max {*}$lengths] flops, one clock each"}]
+        [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [join [lrange $chain_faults 0 4] {; }]" : "$port_count chains, each from scan_out\[k\] back to scan_in\[k\]"}]
+    result [expr {$loose == 0 && $shared == 0}] scan:coverage \
+        "[dict size $owner] of [llength $scan_flops] scan flops on a chain, $loose on none, $shared reached twice"
+    set longest [tcl::mathfunc::max 0 {*}$lengths]
+    result [expr {$longest <= $scan_chain_max}] scan:length \
+        "longest chain $longest flops, shortest [tcl::mathfunc::min {*}$lengths], at most $scan_chain_max"
+    set figures [join [lmap clock [dict keys $domain_flops] {
+        format "%s %d flops" $clock [dict get $domain_flops $clock]
+    }] ", "]
+    result [expr {[llength $domain_faults] == 0}] scan:domains \
+        [expr {[llength $domain_faults] ? [join [lrange $domain_faults 0 4] "; "] : "one clock per chain, chain 0 on [lindex $chain_clocks 0], $figures"}]
+    result [expr {[llength $end_faults] == 0}] scan:ends \
+        [expr {[llength $end_faults] ? [join [lrange $end_faults 0 4] "; "] : "no chain ends on a synchronizer's first stage"}]
 }
 
 finish
