@@ -81,6 +81,17 @@ check-floorplan-bad: $(LAYOUT)/place.def
 		|| { cat $(LAYOUT)/bad/check.log; echo "check-floorplan-bad: wrong failure"; exit 1; }
 	@echo "check-floorplan-bad: the moved pin fails as it must"
 
+# The check must fail on a stitched layout with the last link of chain 5 cut
+check-scan-bad: $(LAYOUT)/scan_stitch.def
+	@mkdir -p $(LAYOUT)/bad
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(LAYOUT)/scan_stitch.def BAD_DEF=$(LAYOUT)/bad/chain_broken.def \
+		openroad -no_splash -threads 2 -exit tests/cases/scan_chain_broken.tcl > $(LAYOUT)/bad/chain_broken.log 2>&1
+	@if $(FLOORPLAN_CHECK) $(LAYOUT)/bad/chain_broken.def > $(LAYOUT)/bad/scan_check.log 2>&1; then \
+		echo "check-scan-bad: the cut chain passed"; exit 1; fi
+	@grep -q '^FAIL  scan:chains .*scan_out\[5\] stops at the SI of ' $(LAYOUT)/bad/scan_check.log \
+		|| { cat $(LAYOUT)/bad/scan_check.log; echo "check-scan-bad: wrong failure"; exit 1; }
+	@echo "check-scan-bad: the cut chain fails as it must"
+
 place: $(LAYOUT)/place.def $(LAYOUT)/place.png
 
 # -----------------------------------------------------------------------------
