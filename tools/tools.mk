@@ -1,9 +1,10 @@
 # =============================================================================
-# tools.mk   Tool commands for synthesis, layout and simulation
+# tools.mk   Tool commands for synthesis, layout, simulation, equivalence
 # =============================================================================
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/equiv.mk
 include tools/sim.mk
 include tools/netsim.mk
 
