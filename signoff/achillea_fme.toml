@@ -116,3 +116,22 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from   = ["u_ctrl.u_table.reply_error", "u_ctrl.u_table.reply_rdata"]
 reason = "written before the acknowledge rises and held until the next access; taken when the synchronized acknowledge is seen"
+
+# -----------------------------------------------------------------------------
+# Coverage exclusions
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fme_candidate"
+text   = ["default: begin"]
+reason = "the stage code 3 never reaches a candidate, because the planner's task index stops at 5 and its upper two bits give the stage"
+
+[[coverage.exclude]]
+module = "fme_ctrl_table"
+text   = ["default: begin"]
+reason = "the table state takes only its seven named codes from reset on, so code 7 is never held"
+
+[[coverage.exclude]]
+module = "fme_seq_horizontal"
+text   = ["default: begin"]
+reason = "the planner state takes only its six named codes from reset on, so codes 6 and 7 are never held"
