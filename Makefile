@@ -16,9 +16,9 @@ include tools/tools.mk
 # Verification
 # -----------------------------------------------------------------------------
 
-# RTL checks and the testbench, as CI runs them
+# RTL checks, the testbench and its coverage, as CI runs them
 test:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/test
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants

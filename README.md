@@ -48,7 +48,7 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run signoff/achillea_fme.toml --only lock,design,bench`.
+It runs `signoff run signoff/achillea_fme.toml --only lock,design,bench,coverage`.
 Other targets: `make mutants`, `make synth`, `make place`, `make early`
 (sign-off's early checks on the placed design), `make check-floorplan`, and
 `make sim TEST=workload` (a four-state run of one bench test). `make signoff`
