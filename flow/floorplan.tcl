@@ -63,7 +63,7 @@ foreach {column side patterns} $macro_columns {
     foreach {master_name pattern} $patterns {
         set master [$db findMaster $master_name]
         set count [llength [lsearch -all -regexp $instance_names $pattern]]
-        set height [expr {$height + $count * [$master getHeight] / double($dbu)}]
+        set height [expr {$height + $count * ([$master getHeight] / double($dbu) + $macro_stack_gap)}]
     }
     set column_height [expr {max($column_height, $height)}]
 }
@@ -144,7 +144,7 @@ foreach {column side patterns} $macro_columns {
         set master [$inst getMaster]
         put_macro $inst $x $y $orientation
         lappend placed [$inst getName]
-        set y [expr {$y + [$master getHeight] / double($dbu)}]
+        set y [expr {$y + [$master getHeight] / double($dbu) + $macro_stack_gap}]
         set width [expr {max($width, [$master getWidth] / double($dbu))}]
     }
     set x [expr {$x + $width}]

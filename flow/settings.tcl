@@ -28,6 +28,11 @@ set track_pitch         0.048
 set macro_halo          1.08
 set row_min_width       14.0
 
+# Stacked macros stand six M4 tracks apart. Abutted, the lowest pin of the
+# upper macro lies beside the full-height M4 obstruction of the lower one,
+# and the router cannot reach it without a spacing fault.
+set macro_stack_gap     0.288
+
 # Channels between the pin edges of a column pair
 set channel_width(A)    17.28
 set channel_width(B)    25.92
@@ -121,6 +126,46 @@ set repair_dont_use     {*_ASAP7_75t_SRAM}
 
 # -----------------------------------------------------------------------------
 # Scan
+# -----------------------------------------------------------------------------
+
+# Flops outside these instances become scan flops
+set scan_excluded       {u_rst_sync u_hrst_sync}
+set scan_enable_port    scan_en
+set scan_ties_per_cell  16
+set scan_chain_max      300
+
+# Chains per clock, in the order of the scan ports: chain 0 on hclk, then
+# chains 1 to 71 on clk
+set scan_domains        {hclk 1 clk 71}
+
+# First stage of every synchronizer, by instance name. No chain may end on
+# one, because its output must feed the second stage alone.
+set scan_sync_first     {\.u_\w+_sync\.meta\M}
+
+# The chains are stitched by location after placement
+set scan_stitched       1
+
+# -----------------------------------------------------------------------------
+# Routing and finishing
+# -----------------------------------------------------------------------------
+
+# A quarter of every signal layer's capacity is held back for the pin access
+# and grid vias that the global router does not count. Without it the channel
+# C mouth reaches 120% of what detailed routing can fill; with it, 104%.
+set routing_layer_adjustment 0.25
+
+# Fill and decap cells, widest first. Every flavour is taken, because a gap
+# must be filled with the threshold implant of the cells beside it.
+set filler_patterns {
+    DECAPx10_ASAP7_75t_*
+    DECAPx6_ASAP7_75t_*
+    DECAPx4_ASAP7_75t_*
+    DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_*
+    FILLER_ASAP7_75t_*
+    FILLERxp5_ASAP7_75t_*
+}
+
 # -----------------------------------------------------------------------------
 
 # Flops outside these instances become scan flops

@@ -102,3 +102,56 @@ proc write_stage {stage} {
     write_db  $::results_dir/$stage.odb
     write_def $::results_dir/$stage.def
 }
+
+# -----------------------------------------------------------------------------
+# Shared reports
+# -----------------------------------------------------------------------------
+
+# Worst and total slack per clock and check, at the corners that sign-off
+# times setup and hold at. Returns the failing endpoint count and the table.
+proc timing_summary {title} {
+    set lines [list $title "" [format "%-8s %-9s %10s %12s %10s" clock check "WNS (ps)" "TNS (ps)" failing]]
+    set missed 0
+    foreach clock [all_clocks] {
+        set group [get_name $clock]
+        foreach {check corner delay} {setup ss max hold ss min hold ff min} {
+            set worst [find_timing_paths -path_group $group -corner $corner -path_delay $delay -group_path_count 1]
+            set failing [find_timing_paths -path_group $group -corner $corner -path_delay $delay \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach path $failing {
+                set total [expr {$total + [get_property $path slack]}]
+            }
+            set slack none
+            if {[llength $worst] > 0} {
+                set slack [format %.1f [get_property [lindex $worst 0] slack]]
+            }
+            lappend lines [format "%-8s %-9s %10s %12.1f %10d" $group "$check/$corner" $slack $total [llength $failing]]
+            incr missed [llength $failing]
+        }
+    }
+    return [list $missed [join $lines "\n"]]
+}
+
+proc write_paths {file} {
+    sta::redirect_file_begin $file
+    report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded
+    report_checks -corner ss -path_delay min -group_path_count 1
+    report_checks -corner ff -path_delay min -group_path_count 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    return $unrouted
+}

@@ -1,0 +1,128 @@
+# =============================================================================
+# eco.tcl   Timing on extracted wires, repair and reroute
+# =============================================================================
+
+set ::clock_tree_built 1
+set input_stage route
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+
+# Shorts that the router left are counted in its own report. Extraction keeps
+# its result despite them, so that timing is still measured.
+proc extract_and_time {spef title} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+    write_spef $spef
+    read_spef $spef
+    return [timing_summary $title]
+}
+
+lassign [extract_and_time $results_dir/route.spef "Routed timing, extracted"] missed routed_summary
+puts $routed_summary
+
+set report [open $results_dir/eco_timing.rpt w]
+puts $report $routed_summary
+close $report
+write_paths $results_dir/route_paths.rpt
+
+# -----------------------------------------------------------------------------
+# Nothing to mend
+# -----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so an
+# unchanged layout is passed on as the routed files themselves
+if {$missed == 0} {
+    puts "eco: setup and hold met on extracted wires, routed layout kept"
+    file copy -force $results_dir/route.odb $results_dir/eco.odb
+    file copy -force $results_dir/route.def $results_dir/eco.def
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup
+
+# The slow SRAM flavour of BUFx2 is the hold buffer, because no HB cell is on
+# the approved list
+unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
+
+# Only new and resized cells may move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] cells added, resized or moved"
+
+# Nets on changed cells are routed again
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: wires of $rerouted nets removed for rerouting"
+
+global_route -end_incremental -allow_congestion
+
+detailed_route \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -output_drc $results_dir/eco_drc.rpt \
+    -verbose 1
+
+check_placement -verbose
+
+write_stage eco
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+lassign [extract_and_time $results_dir/eco.spef "After repair, extracted"] missed eco_summary
+puts $eco_summary
+
+set report [open $results_dir/eco_timing.rpt a]
+puts $report ""
+puts $report "[llength $changed] cells added, resized or moved, $rerouted nets rerouted"
+puts $report "[drt::detailed_route_num_drvs] router violations after rerouting"
+puts $report ""
+puts $report $eco_summary
+close $report
+
+write_paths $results_dir/eco_paths.rpt
