@@ -95,6 +95,22 @@ check-scan-bad: $(LAYOUT)/scan_stitch.def
 place: $(LAYOUT)/place.def $(LAYOUT)/place.png
 
 # -----------------------------------------------------------------------------
+# GDS and final picture
+# -----------------------------------------------------------------------------
+
+# KLayout merges the kit's cell layouts into the routed DEF
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(LAYOUT)/final.def -rd gds=$@ \
+		-rd platform=$(PLATFORM_DIR) > $(LAYOUT)/gds.log 2>&1 \
+		|| { rm -f $@; cat $(LAYOUT)/gds.log; echo "layout: no GDS written"; exit 1; }
+	@grep '^def_to_gds:' $(LAYOUT)/gds.log
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads 2 -gui flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
+	@test -s $@ || { cat $(LAYOUT)/final_picture.log; echo "layout: no picture written"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Clock tree and its check
 # -----------------------------------------------------------------------------
 
@@ -106,15 +122,21 @@ cts: $(LAYOUT)/cts.def
 
 route: $(LAYOUT)/route.def
 
-final: $(LAYOUT)/final.def
+final: $(LAYOUT)/final.def $(LAYOUT)/final.png
 
-check-clock: $(LAYOUT)/cts.def
-	$(CLOCK_CHECK) $(LAYOUT)/cts.def
+gds: $(LAYOUT)/final.gds
+
+# The stage whose DEF the check reads: cts (placement estimates) or a routed
+# stage such as final, which the check extracts
+CLOCK_DEF_STAGE ?= cts
+
+check-clock: $(LAYOUT)/$(CLOCK_DEF_STAGE).def
+	$(CLOCK_CHECK) $(LAYOUT)/$(CLOCK_DEF_STAGE).def
 
 # The check must fail on a layout with one register clock pin left open
-check-clock-bad: $(LAYOUT)/cts.def
+check-clock-bad: $(LAYOUT)/$(CLOCK_DEF_STAGE).def
 	@mkdir -p $(LAYOUT)/bad
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(LAYOUT)/cts.def BAD_DEF=$(LAYOUT)/bad/clock_pin_open.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(LAYOUT)/$(CLOCK_DEF_STAGE).def BAD_DEF=$(LAYOUT)/bad/clock_pin_open.def \
 		openroad -no_splash -threads 2 -exit tests/cases/clock_pin_disconnected.tcl > $(LAYOUT)/bad/clock_pin_open.log 2>&1
 	@if $(CLOCK_CHECK) $(LAYOUT)/bad/clock_pin_open.def > $(LAYOUT)/bad/clock_check.log 2>&1; then \
 		echo "check-clock-bad: the open clock pin passed"; exit 1; fi
@@ -122,4 +144,43 @@ check-clock-bad: $(LAYOUT)/cts.def
 		|| { cat $(LAYOUT)/bad/clock_check.log; echo "check-clock-bad: wrong failure"; exit 1; }
 	@echo "check-clock-bad: the open clock pin fails as it must"
 
-.PHONY: place stitch cts route final check-clock check-clock-bad layout-sums check-floorplan-bad
+.PHONY: place stitch cts route final gds check-clock check-clock-bad layout-sums check-floorplan-bad check-scan-bad
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+HANDOFF        := $(BUILD)/handoff
+VIEW_SDC       ?= constraints/achillea_fme_views.sdc
+handoff_inputs := flow/settings.tcl flow/handoff.tcl $(VIEW_SDC) $(LAYOUT)/final.odb
+
+# One router session a corner, because a session with several corners gives
+# every timing model the slow clock-to-output. The slow session also writes
+# the views that do not depend on the corner.
+define handoff_corner
+$(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(handoff_inputs)
+	@mkdir -p $(HANDOFF)
+	@echo "handoff: $(1)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT) NUM_CORES=$(PNR_THREADS) \
+		HANDOFF_DIR=$(HANDOFF) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$(1) \
+		/usr/bin/time -f "handoff: $(1) took %e s, peak %M kB" \
+		$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF)/$(1).log flow/handoff.tcl \
+		> /dev/null 2> $(HANDOFF)/$(1).err \
+		|| { tail -n 40 $(HANDOFF)/$(1).log; cat $(HANDOFF)/$(1).err; exit 1; }
+	@tail -n 1 $(HANDOFF)/$(1).err
+endef
+
+$(eval $(call handoff_corner,ss,$(HANDOFF)/achillea_fme.lef $(HANDOFF)/achillea_fme.v $(HANDOFF)/achillea_fme.sdc))
+$(eval $(call handoff_corner,tt))
+$(eval $(call handoff_corner,ff))
+
+$(HANDOFF)/achillea_fme.gds: $(LAYOUT)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/achillea_fme, .gds .lef .v .sdc \
+	_ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
+
+handoff: $(HANDOFF_VIEWS)
+
+.PHONY: handoff
