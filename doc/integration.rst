@@ -49,6 +49,73 @@ integrator's. The drop has not yet been measured.
 Views
 =====
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built from
-the routed database, which the flow does not yet reach. Until then only the
-synthesized netlist and the placed DEF exist, under ``build/``.
+The hand-off views are written from the routed database by ``make handoff``
+into ``build/handoff/``. The router writes the timing model and the
+parasitics of each corner in a session of its own, because a session with
+several corners gives every model the slow clock-to-output. The slow
+corner's session also writes the abstract, the netlist and the SDC. The
+views are listed below.
+
+============================  ===================================================
+File                          Content
+============================  ===================================================
+``achillea_fme.gds``          layout, with the kit's cell layouts merged in
+``achillea_fme.lef``          abstract: outline, pins and obstructions
+``achillea_fme.v``            routed netlist without tap, fill and decap cells
+``achillea_fme_ss.lib``       timing model at SS, 0.63 V, 100 C
+``achillea_fme_tt.lib``       timing model at TT, 0.70 V, 25 C
+``achillea_fme_ff.lib``       timing model at FF, 0.77 V, 0 C
+``achillea_fme_CORNER.spef``  parasitics of the routed nets, one file a corner
+``achillea_fme.sdc``          functional constraints, as the router resolved them
+============================  ===================================================
+
+The abstract has every signal port as a pin on M5 or M6 at the block edge
+given in section 1, and ``VDD`` and ``VSS`` as pins on M9. Every metal layer
+from M1 to M9 is an obstruction over the whole outline, so the top routes
+around the block and reaches its pins from outside.
+
+The timing models read ``constraints/achillea_fme_views.sdc``, which is the
+functional constraints file without the ``BUFx4_ASAP7_75t_R`` driving cell
+on the inputs, because the top counts its own driver. With the functional
+file, the router's SS model came out the same, but OpenROAD's model writer
+added 12 to 14 ps to the clock tree and clock-to-output arcs. From the
+views file, OpenROAD's SS model agrees with the router's within 4 ps on
+those arcs. The arcs carry no OCV derate, so the top applies its own.
+
+The models hold the functional mode only, with ``scan_en`` and ``scan_mode``
+at 0, so the scan ports have no arcs. Inputs that the logic does not read
+(``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:12]``)
+have none either, and ``rst_n`` has a setup check only.
+
+Note that the input hold checks of the models are 120 to 200 ps after the
+clock edge at the port, because the block's clock insertion delay lies
+inside the model. Flat timing with the netlist and SPEF shows the same
+paths directly.
+
+The kit's extraction rules hold one RC model, so the three SPEF files come
+from the same extraction and differ only in the numbering of coupling nodes.
+The SDC file ties each port budget to the register that the mean clock
+arrival rule picked in the routed tree.
+
+The views were written from a trial routed database, in which the scan
+chains were not yet stitched. Each corner took about 20 s on 2 threads. The
+abstract and the three models were read back and held against the netlist:
+all 563 ports appear with their direction, and a clock-to-output arc
+matches routed timing (``res_data[8]`` reads 531.1 ps in the SS model at the
+4 fF load, against 530.6 ps in the routed design without derates). The
+figures below come from the three models.
+
+=====================================  ===========  ===========  ===========
+Model figure (ps)                      SS           TT           FF
+=====================================  ===========  ===========  ===========
+``clk`` clock tree, min to max         271 to 349   205 to 260   168 to 210
+``hclk`` clock tree, min to max        146 to 158   112 to 124   93 to 106
+``clk`` minimum period                 704          502          436
+``res_data`` clock to output, late     508 to 516   372 to 379   299 to 306
+``desc_data`` setup, worst             -2           -38          -51
+``desc_data`` hold, worst              198          166          147
+=====================================  ===========  ===========  ===========
+
+The clock-to-output figures are taken at the smallest load of each table.
+No top has yet read the views, and the GDS has not been compared with the
+abstract.
