@@ -2,70 +2,19 @@
 # cts.tcl   Clock trees, timing repair and legalization
 # =============================================================================
 
-set input_stage place
+set input_stage scan_stitch
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
-
-# -----------------------------------------------------------------------------
-# Tree settings
-# -----------------------------------------------------------------------------
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
 
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
 # and above at about 19
 set_wire_rc -clock -layer M5
 
-set clock_buffers {
-    BUFx4_ASAP7_75t_L
-    BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L
-}
-set clock_root_buffer   BUFx24_ASAP7_75t_L
-set clock_max_skew      40
-set clock_cluster_size  24
-set clock_cluster_span  40
-
-# -----------------------------------------------------------------------------
-# Macro clock pins held out of the tree
-# -----------------------------------------------------------------------------
-
-# The tree builder would put the macros on a tree of their own and clock them
-# well ahead of the registers. Their pins are taken off clk here and joined to
-# leaves of the register tree once it is built.
-set clock_net [$block findNet clk]
-set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
-    }
-}
-foreach iterm $macro_clock_pins {
-    $iterm disconnect
-}
-puts "cts: [llength $macro_clock_pins] macro clock pins held out of the tree"
-
-# -----------------------------------------------------------------------------
-# Clock tree synthesis
-# -----------------------------------------------------------------------------
-
-clock_tree_synthesis \
-    -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_span \
-    -max_skew $clock_max_skew \
-    -apply_ndr none \
-    -no_inverters
-
-# -----------------------------------------------------------------------------
-# Macro clock pins joined to the register tree
-# -----------------------------------------------------------------------------
-
-proc is_tree_buffer {inst} {
-    set master [[$inst getMaster] getName]
-    expr {[lsearch -exact $::clock_buffers $master] >= 0 || $master eq $::clock_root_buffer}
+proc microns {value} {
+    expr {$value / double($::dbu)}
 }
 
 proc output_net {inst} {
@@ -77,80 +26,281 @@ proc output_net {inst} {
     return NULL
 }
 
-# Leaves of the ungated tree are the nets that feed register clock pins
-# without a clock gate on the way
-set leaf_nets {}
+proc is_clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+proc is_tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[lsearch -exact $::clock_buffers $master] >= 0 || $master eq $::clock_root_buffer}
+}
+
+# -----------------------------------------------------------------------------
+# Macro clock pins held out of the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would put the macros on a tree of their own and clock them
+# well ahead of the registers. Their pins are taken off clk here and joined to
+# the register tree once it is built.
+set clock_net [$block findNet clk]
+set macro_clock_pins {}
+set ungated_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    } elseif {![is_clock_gate $inst]} {
+        lappend ungated_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins held out of the tree"
+
+# -----------------------------------------------------------------------------
+# Always-enabled gates at the ungated taps
+# -----------------------------------------------------------------------------
+
+# Every register sees one gate between the trunk and its leaves. The lane and
+# SATD registers have theirs from the RTL. The others are grouped by location
+# (k-means, seeded from the points furthest from the clock pin and from each
+# other) and each group gets a gate with its enable and test enable tied high.
+set points {}
+foreach iterm $ungated_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list [microns $x] [microns $y]]
+}
+
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set seed [list [microns [$clock_pin_box xMin]] [microns [$clock_pin_box yMin]]]
+set distances [lrepeat [llength $points] 1e30]
+set centers {}
+while {[llength $centers] < $clock_tap_groups} {
+    lassign $seed seed_x seed_y
+    set furthest 0
+    set furthest_distance -1
+    set updated {}
+    set index 0
+    foreach point $points distance $distances {
+        lassign $point x y
+        set distance [expr {min($distance, abs($x - $seed_x) + abs($y - $seed_y))}]
+        lappend updated $distance
+        if {$distance > $furthest_distance} {
+            set furthest $index
+            set furthest_distance $distance
+        }
+        incr index
+    }
+    set distances $updated
+    set seed [lindex $points $furthest]
+    lappend centers $seed
+}
+
+for {set pass 0} {$pass < 30} {incr pass} {
+    set groups {}
+    set sums [lrepeat $clock_tap_groups {0.0 0.0 0}]
+    foreach point $points {
+        lassign $point x y
+        set nearest 0
+        set nearest_distance 1e30
+        set group 0
+        foreach center $centers {
+            lassign $center center_x center_y
+            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $group
+                set nearest_distance $distance
+            }
+            incr group
+        }
+        lappend groups $nearest
+        lassign [lindex $sums $nearest] sum_x sum_y count
+        lset sums $nearest [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+    }
+    set moved {}
+    foreach sum $sums center $centers {
+        lassign $sum sum_x sum_y count
+        if {$count > 0} {
+            lappend moved [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        } else {
+            lappend moved $center
+        }
+    }
+    if {$moved eq $centers} {
+        break
+    }
+    set centers $moved
+}
+
+set gate_master [$db findMaster $clock_tap_gate]
+set tie_master  [$db findMaster $clock_tap_tie]
+set tap_nets {}
+set group 0
+foreach center $centers sum $sums {
+    set name clock_tap_$group
+    set gate [odb::dbInst_create $block $gate_master $name]
+    set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_enable]
+    set gated [odb::dbNet_create $block ${name}_clk]
+    $gated setSigType CLOCK
+    [$tie findITerm H] connect $high
+    [$gate findITerm ENA] connect $high
+    [$gate findITerm SE] connect $high
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GCLK] connect $gated
+    lappend tap_nets $gated
+
+    lassign $center x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $tie setLocation [expr {$x + 2 * $dbu}] $y
+    $tie setPlacementStatus PLACED
+    puts [format "cts: %-14s at %6.1f %6.1f with %5d registers" $name \
+        [lindex $center 0] [lindex $center 1] [lindex $sum 2]]
+    incr group
+}
+
+foreach iterm $ungated_pins group $groups {
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $group]
+}
+
+# -----------------------------------------------------------------------------
+# Lane and SATD gates at their taps
+# -----------------------------------------------------------------------------
+
+# Placement leaves these gates near their enable logic. Each moves to the
+# middle of its own registers, where the trunk ends.
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [string match clock_tap_* [$inst getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    puts [format "cts: %-44s at %6.1f %6.1f with %5d registers" [$inst getName] \
+        [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]] $count]
+}
+
+global_connect
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Clock tree synthesis
+# -----------------------------------------------------------------------------
+
+# Copies of the gates would break the one-to-one match of the lane and SATD
+# gates with the RTL, so none are made
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_span \
+    -distance_between_buffers $clock_buffer_reach \
+    -max_skew $clock_max_skew \
+    -apply_ndr none \
+    -no_inverters \
+    -no_gate_clones
+
+# -----------------------------------------------------------------------------
+# Trunk rule
+# -----------------------------------------------------------------------------
+
+# The trunk is every clk net from the port up to the gates' clock pins
+create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
+set trunk_nets {}
 set pending [list $clock_net]
 while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set sinks 0
+    lappend trunk_nets $net
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
         set inst [$iterm getInst]
-        if {[is_tree_buffer $inst]} {
-            set next [output_net $inst]
-            if {$next ne "NULL"} {
-                lappend pending $next
-            }
-        } elseif {![string match ICG* [[$inst getMaster] getName]]} {
-            incr sinks
+        if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+            lappend pending [output_net $inst]
         }
-    }
-    if {$sinks > 0} {
-        lappend leaf_nets $net
     }
 }
-puts "cts: [llength $leaf_nets] leaf nets on the ungated clk tree"
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
 
-# Each macro pin gets a buffer of its own beside it, fed from the net that
-# feeds the nearest leaf buffer, so it sits at the depth of the registers
-# without a long leaf wire
-set macro_buffer BUFx4_ASAP7_75t_L
-set macro_buffer_master [[ord::get_db] findMaster $macro_buffer]
-set dbu [$block getDbUnitsPerMicron]
+# -----------------------------------------------------------------------------
+# Macro clock pins joined to the register tree
+# -----------------------------------------------------------------------------
+
+# Leaf buffers of the ungated tree: buffers behind the always-enabled gates
+# that drive register clock pins
+set leaf_buffers {}
+set pending $tap_nets
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_tree_buffer $inst]} {
+            continue
+        }
+        set next [output_net $inst]
+        lappend pending $next
+        foreach load [$next getITerms] {
+            if {[$load isInputSignal] && ![is_tree_buffer [$load getInst]]} {
+                lappend leaf_buffers $inst
+                break
+            }
+        }
+    }
+}
+puts "cts: [llength $leaf_buffers] leaf buffers on the ungated tree"
+
+# Each macro pin gets a buffer beside it, fed from the net that feeds the
+# nearest ungated leaf buffer. The pin (about 25 fF) loads its buffer about as
+# a register cluster loads a leaf, so it is clocked at the registers' depth.
+set macro_master [$db findMaster $macro_clock_buffer]
+set reach [expr {$macro_clock_reach * $dbu}]
 set macro_index 0
 foreach iterm $macro_clock_pins {
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best_driver NULL
+    set best NULL
     set best_distance 0
-    foreach net $leaf_nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $net eq $clock_net} {
-            continue
-        }
-        set origin [[$driver getInst] getLocation]
-        set distance [expr {abs([lindex $origin 0] - $pin_x) + abs([lindex $origin 1] - $pin_y)}]
-        if {$best_driver eq "NULL" || $distance < $best_distance} {
-            set best_driver [$driver getInst]
+    foreach leaf $leaf_buffers {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $leaf
             set best_distance $distance
         }
     }
-    if {$best_driver eq "NULL"} {
-        error "cts: no leaf buffer found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq "NULL" || $best_distance > $reach} {
+        error "cts: no ungated leaf buffer within reach of $pin_name"
     }
-    set feed NULL
-    foreach driver_pin [$best_driver getITerms] {
-        if {[$driver_pin isInputSignal]} {
-            set feed [$driver_pin getNet]
-        }
-    }
+    set feed [[$best findITerm A] getNet]
 
     set name clock_macro_[incr macro_index]
-    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $feed
-        } elseif {[$buffer_pin isOutputSignal]} {
-            $buffer_pin connect $net
-        }
-    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
 
     # Beside the pin, outside the macro's own edge
@@ -163,37 +313,9 @@ foreach iterm $macro_clock_pins {
     }
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %-60s from %-30s %6.1f um" \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$feed getName] \
-        [expr {$best_distance / double($dbu)}]]
+    puts [format "cts: %-58s beside %-36s %6.1f um" $pin_name [$best getName] [microns $best_distance]]
 }
 detailed_placement
-
-# -----------------------------------------------------------------------------
-# Trunk rule
-# -----------------------------------------------------------------------------
-
-# Nets of the tree that reach no clock pin of a register or macro form the
-# trunk. They get double width and spacing on M6 and M7.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set reaches_sink 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![is_tree_buffer [$iterm getInst]]} {
-            set reaches_sink 1
-            break
-        }
-    }
-    if {!$reaches_sink} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk_nets
-    }
-}
-puts "cts: $trunk_nets trunk nets at double width and spacing"
 
 # -----------------------------------------------------------------------------
 # Constraints on the built tree

@@ -125,47 +125,38 @@ set max_utilization     0.70
 set repair_dont_use     {*_ASAP7_75t_SRAM}
 
 # -----------------------------------------------------------------------------
-# Scan
+# Clock tree
 # -----------------------------------------------------------------------------
 
-# Flops outside these instances become scan flops
-set scan_excluded       {u_rst_sync u_hrst_sync}
-set scan_enable_port    scan_en
-set scan_ties_per_cell  16
-set scan_chain_max      300
-
-# Chains per clock, in the order of the scan ports: chain 0 on hclk, then
-# chains 1 to 71 on clk
-set scan_domains        {hclk 1 clk 71}
-
-# First stage of every synchronizer, by instance name. No chain may end on
-# one, because its output must feed the second stage alone.
-set scan_sync_first     {\.u_\w+_sync\.meta\M}
-
-# The chains are stitched by location after placement
-set scan_stitched       1
-
-# -----------------------------------------------------------------------------
-# Routing and finishing
-# -----------------------------------------------------------------------------
-
-# A quarter of every signal layer's capacity is held back for the pin access
-# and grid vias that the global router does not count. Without it the channel
-# C mouth reaches 120% of what detailed routing can fill; with it, 104%.
-set routing_layer_adjustment 0.25
-
-# Fill and decap cells, widest first. Every flavour is taken, because a gap
-# must be filled with the threshold implant of the cells beside it.
-set filler_patterns {
-    DECAPx10_ASAP7_75t_*
-    DECAPx6_ASAP7_75t_*
-    DECAPx4_ASAP7_75t_*
-    DECAPx2_ASAP7_75t_*
-    DECAPx1_ASAP7_75t_*
-    FILLER_ASAP7_75t_*
-    FILLERxp5_ASAP7_75t_*
+set clock_buffers {
+    BUFx4_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L
 }
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_max_skew      40
+set clock_cluster_size  30
+set clock_cluster_span  50
+set clock_buffer_reach  150
 
+# Ungated registers are grouped by location, and each group hangs on an
+# always-enabled gate of the size that the RTL gives the lane and SATD gates
+set clock_tap_groups    10
+set clock_tap_gate      ICGx2_ASAP7_75t_L
+set clock_tap_tie       TIEHIx1_ASAP7_75t_L
+
+# Each macro clock pin gets its own buffer, at the depth of the nearest
+# ungated leaf buffer, which must lie within macro_clock_reach (um)
+set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+set macro_clock_reach   60.0
+
+# Trunk nets, from the root to the gates, at double width and spacing
+set clock_trunk_layers  M6:M7
+
+# -----------------------------------------------------------------------------
+# Scan
 # -----------------------------------------------------------------------------
 
 # Flops outside these instances become scan flops

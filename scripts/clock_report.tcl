@@ -31,7 +31,7 @@ proc finish {} {
 # Inputs
 # -----------------------------------------------------------------------------
 
-foreach variable {CLOCK_DEF PLATFORM_DIR} {
+foreach variable {CLOCK_DEF PLATFORM_DIR TMPDIR} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         result 0 inputs "$variable is not set"
         finish
@@ -101,14 +101,66 @@ foreach {corner tag} $corners {
 
 read_def $def_file
 
+# The timer passes no edge through a clock gate whose enable or test enable
+# is tied high, so the ties are taken off the always-enabled gates before
+# timing. Their clock arcs stay as they are.
+set always_enabled 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set tied 0
+    foreach pin {ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+                [$inst findITerm $pin] disconnect
+                set tied 1
+            }
+        }
+    }
+    incr always_enabled $tied
+}
+puts "$always_enabled always-enabled clock gates"
+
 set ::clock_tree_built 1
 read_sdc $sdc_file
-
-# Wires are estimated from the placement, with clock wires on M5, as the
-# clock tree stage estimates them
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+# A routed layout is extracted with the platform's rules and the result read
+# at each corner. A placed one is estimated with clock wires on M5, as the
+# clock tree stage estimates it.
+if {$routed} {
+    set spef_file [file join $::env(TMPDIR) clock_report_[pid].spef]
+    define_process_corner -ext_model_index 0 X
+    if {[catch {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef_file
+        foreach corner [dict keys $corners] {
+            read_spef -corner $corner $spef_file
+        }
+    } message]} {
+        result 0 parasitics "extraction failed: $message"
+        finish
+    }
+    file delete $spef_file
+    puts "Parasitics extracted from the routed wires"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "Parasitics estimated from the placement"
+}
 sta::worst_slack_cmd max
 
 # -----------------------------------------------------------------------------
