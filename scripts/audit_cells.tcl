@@ -58,9 +58,18 @@ close $channel
 set masters [dict create]
 
 if {$kind eq ".def"} {
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND\s+COMPONENTS} $text -> declared section]} {
+    # String search, because a regular expression over a routed DEF of some
+    # hundred megabytes takes the better part of an hour
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text [expr {$start + 1}]]
+    if {$start < 0 || $end < 0} {
         fail "$design has no COMPONENTS section"
     }
+    set header_end [string first ";" $text $start]
+    if {![regexp {^\s*COMPONENTS\s+(\d+)\s*$} [string range $text $start [expr {$header_end - 1}]] -> declared]} {
+        fail "$design has an unreadable COMPONENTS header"
+    }
+    set section [string range $text [expr {$header_end + 1}] $end]
     set found 0
     foreach statement [split $section ";"] {
         if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> instance master]} {
