@@ -9,9 +9,9 @@ Ports
 
 The ports of ``achillea_fme`` are listed below. Every output comes from a
 register through at most one AND gate, which holds the ready and valid
-outputs and ``res_data`` at 0 while the port reset copy is asserted. Fills
-and descriptors enter a two-entry skid buffer, so their ready is a register
-too. A transfer takes place on a rising edge of ``clk`` at
+outputs and ``res_data`` at 0 while the synchronized clk reset is asserted.
+Fills and descriptors enter a two-entry skid buffer, so their ready is a
+register too. A transfer takes place on a rising edge of ``clk`` at
 which both valid and ready are 1.
 
 =================== ===== ===== ===== =======================================================
