@@ -331,13 +331,13 @@ estimate_parasitics -placement
 # Timing repair
 # -----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 
 # The slow SRAM flavour of BUFx2 is the hold buffer, because no HB cell is on
 # the approved list
 unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $repair_hold_margin
 set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 
 detailed_placement

@@ -30,19 +30,6 @@ close $report
 write_paths $results_dir/route_paths.rpt
 
 # -----------------------------------------------------------------------------
-# Nothing to mend
-# -----------------------------------------------------------------------------
-
-# Extraction drops the router's patches from the database in memory, so an
-# unchanged layout is passed on as the routed files themselves
-if {$missed == 0} {
-    puts "eco: setup and hold met on extracted wires, routed layout kept"
-    file copy -force $results_dir/route.odb $results_dir/eco.odb
-    file copy -force $results_dir/route.def $results_dir/eco.def
-    exit
-}
-
-# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
@@ -51,15 +38,18 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Design repair runs with margins even where timing is met, because the
+# first routed layout passed the flow's slew check and missed sign-off's on
+# 29 pins by up to 12 ps
 global_route -start_incremental
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 
 # The slow SRAM flavour of BUFx2 is the hold buffer, because no HB cell is on
 # the approved list
 unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $repair_hold_margin
 set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 
 # Only new and resized cells may move in legalization
@@ -75,6 +65,16 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Extraction drops the router's patches from the database in memory, so an
+# unchanged layout is passed on as the routed files themselves
+if {[llength $changed] == 0} {
+    puts "eco: nothing to repair on extracted wires, routed layout kept"
+    file copy -force $results_dir/route.odb $results_dir/eco.odb
+    file copy -force $results_dir/route.def $results_dir/eco.def
+    exit
+}
+
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -319,6 +319,11 @@ puts [format "scan_stitch: links %.0f um in all, longest %.1f um" \
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
+# Every port gets a buffer of its own beside its pin, so that the block's
+# input and output timing does not depend on what lies inside. The scan
+# outputs are on their final nets only from here on.
+buffer_ports -inputs -outputs
+
 # Links that cross the macro columns are long enough to need buffers
 estimate_parasitics -placement
 repair_design

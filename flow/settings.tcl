@@ -124,6 +124,16 @@ set max_utilization     0.70
 # slow and serves hold buffers only, from the clock tree on.
 set repair_dont_use     {*_ASAP7_75t_SRAM}
 
+# Design repair keeps slew and load this far (%) inside their limits from the
+# clock tree on, because sign-off's extraction reads a little more than the
+# flow's
+set repair_slew_margin  10
+set repair_cap_margin   10
+
+# Hold is repaired to this slack (ps) at SS and FF. Sign-off read hold at FF
+# about 10 ps below the flow on the first routed layout (0.05 ps against 9.8).
+set repair_hold_margin  15
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
