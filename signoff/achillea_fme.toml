@@ -53,6 +53,24 @@ name     = "hresetn"
 modes    = ["func"]
 input_ns = [0.0, 1.125]
 
+# The scan ports keep their clock's functional budget in func, where they
+# carry functional data only (scan_in unread, scan_out a chain's last flop)
+[[timing.port]]
+name      = "scan_in[[]0]"
+modes     = ["func"]
+input_ns  = [0.0, 1.125]
+
+[[timing.port]]
+name      = "scan_out[[]0]"
+modes     = ["func"]
+output_ns = [0.0, 1.125]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
 # Shift mode keeps the functional budgets; this floor covers every port
 [[timing.port]]
 name      = "*"
@@ -116,6 +134,20 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from   = ["u_ctrl.u_table.reply_error", "u_ctrl.u_table.reply_rdata"]
 reason = "written before the acknowledge rises and held until the next access; taken when the synchronized acknowledge is seen"
+
+# -----------------------------------------------------------------------------
+# Inputs that the design does not read
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alike, so burst type, protection and the sequential flag change nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 12 bits, so the upper write data bits are never stored"
 
 # -----------------------------------------------------------------------------
 # Coverage exclusions
