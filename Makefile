@@ -60,9 +60,12 @@ $(BUILD)/cells/approved.txt: scripts/approved_cells.tcl
 	mkdir -p $(BUILD)/cells
 	tclsh scripts/approved_cells.tcl $(BUILD)/cells
 
-ci-flow: synth place early check-floorplan check-floorplan-bad
+ci-flow: synth final early check-floorplan check-floorplan-bad check-scan-bad check-layout check-layout-bad audit
 
-signoff:
+# The whole level from the checkout to GDS, the project's own checks on it,
+# then the sign-off command
+signoff: CLOCK_DEF_STAGE = final
+signoff: gds check-floorplan check-clock check-layout audit scan-shift reset-x equiv
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
 
 .PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit cells ci-flow signoff
