@@ -238,18 +238,20 @@ Stage A has three chunks of nine half-sample columns ``h0`` to ``h8``
 columns ``i0`` to ``i7`` from the same reads. Stages B and C have three column
 groups of eight columns, each in two chunks of four.
 
-===== ======= ========================= =========== ====================== ========
-Stage Chunk   ``Xs``                    Lanes       Filtered column, slot  Capture
-===== ======= ========================= =========== ====================== ========
-A     0       ``X0 - 6``                all         ``h[L]``, 0            ``i[L]`` from ``w[6+L]``, slot 3
-A     1       ``X0 - 2``                all         ``h[L+4]``, 1          ``i[L+4]`` from ``w[6+L]``, slot 4
-A     2       ``X0 + 2``                lane 0      ``h8``, 2              none
-B, C  2g + c  ``X0 + fl(qx_g) + 4c - 5`` all        column ``4c + L``, 2g+c none
-===== ======= ========================= =========== ====================== ========
+===== ======= ============================ =========== ====================== ===================================
+Stage Chunk   ``Xs``                       Lanes       Filtered column, slot  Capture
+===== ======= ============================ =========== ====================== ===================================
+A     0       ``X0 - 6``                   all         ``h[L]``, 0            ``i[L]`` from ``w[6+L]``, slot 3
+A     1       ``X0 - 2``                   all         ``h[L+4]``, 1          ``i[L+4]`` from ``w[6+L]``, slot 4
+A     2       ``X0 + 2``                   lane 0      ``h8``, 2              none
+B, C  2g + c  ``X0 + fl(qx_g) + 4c - 5``   all         column ``4c + L``,     none
+                                                       slot 2g+c
+===== ======= ============================ =========== ====================== ===================================
 
 In stage B, group ``g`` (0 to 2) has ``qx_g = ua + g - 1`` and set ``S``,
 where ``(ua, va)`` is the A winner. In stage C every group has ``qx_g = ub``,
-the qx of the B winner ``(ub, vb)``, and set ``(S + g + 1) mod 8``. The phase of a B or C group is ``4 ph(qx_g)``.
+the qx of the B winner ``(ub, vb)``, and set ``(S + g + 1) mod 8``. The
+phase of a B or C group is ``4 ph(qx_g)``.
 
 H-to-V buffer
 -------------
@@ -422,9 +424,14 @@ Every flop except those of the two reset synchronizers is a mux-scan flop.
 ASAP7's scan flop ``SDFHx*`` has only an inverted output, so chains invert
 at every stage and the shift simulation allows for it. Chains are split by
 clock domain, hold at most 300 flops each, and are stitched by location after
-global placement. No chain ends on a synchronizer's first stage. The chain
-count is set from the first synthesis so that no chain holds more than 285
-flops.
+placement. No chain ends on a synchronizer's first stage. The chain count is
+set from the first synthesis so that no chain holds more than 285 flops.
+
+Chain 0 holds the 97 ``hclk`` flops. Chains 1 to 71 share the 18,740 ``clk``
+flops, 263 or 264 each. Each ``clk`` chain takes a band of rows with an equal
+share of the flops, runs west along its lower half and back east along its
+upper half, and has its ``scan_in`` and ``scan_out`` pins on the east edge at
+the height of its band, chain 1 lowest.
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1,
 ``scan_mode`` holds the resets inactive and the SRAM enables off, and
@@ -463,20 +470,30 @@ the north-east corner. Pins: ``ref_`` and ``org_`` west, ``desc_`` and
 ``res_`` north, ``ahb_`` south, the clocks and resets at the south end of the
 east edge, ``scan_`` east.
 
+Macros in a column stand 0.288 um (six M4 tracks) apart. Abutted, the lowest
+pin of each upper macro lay beside the full-height M4 obstruction of the one
+below, and the router left spacing faults there. Every port has a buffer of
+its own beside its pin.
+
 Clock tree and power grid
 =========================
 
-``clk`` enters at the south-east corner. A trunk on M6 and M7, at double
-width and spacing, runs from there to the middle of the lanes and west to the
-macro columns, and the tree builder makes the leaves. Clock buffers and gates
-are LVT. Each clock gate sits at a trunk tap, and every ungated tap has an
-always-enabled gate of the same size, so that all leaves have equal depth.
-The SRAM clock pins join the register tree after it is built. ``hclk`` has a
-small tree in the east.
+``clk`` enters at the south-east corner. Clock buffers and gates are LVT.
+Every register sees exactly one clock gate. The lane and SATD gates stand
+among their own registers, and the ungated registers form ten groups by
+location, each behind an always-enabled gate of the same size (``ICGx2``,
+enable and test enable tied high). The tree builder balances the gates and
+their leaves, and the nets from the port to the gate clock pins form the
+trunk, routed at double width and spacing. The SRAM and register-file clock
+pins are taken off the clock before the tree is built, and each is then fed
+by a buffer beside its pin from the ungated net whose arrival best matches
+the registers'. ``hclk`` has a small tree in the east.
 
 The insertion budget at the slow corner is 30 ps at the root, 150 ps on the
 trunk, 60 ps in the gate and 115 ps in the leaves, 355 ps in all against the
-380 ps limit, with skew held to 60 ps.
+380 ps limit, with skew held to 60 ps. The trunk is not yet hand-built: the
+tree builder's buffers carry it, and the trunk rule gives double width and
+spacing but does not keep it on M6 and M7.
 
 Signals route on M1 to M7. The grid has M1 rails and straps on M5 to M9, with
 the supply pins on M9 over the whole block; M5 straps cross each SRAM's M4
