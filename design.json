@@ -74,6 +74,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=sizes +seed=2",
+      "+test=large +seed=12",
       "+test=edges +seed=3",
       "+test=stream +seed=4",
       "+test=stream +seed=5",
