@@ -331,7 +331,7 @@ estimate_parasitics -placement
 # Timing repair
 # -----------------------------------------------------------------------------
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_every_net
 repair_timing -setup
 
 # The slow SRAM flavour of BUFx2 is the hold buffer, because no HB cell is on

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # 29 pins by up to 12 ps
 global_route -start_incremental
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_every_net
 repair_timing -setup
 
 # The slow SRAM flavour of BUFx2 is the hold buffer, because no HB cell is on

@@ -26,7 +26,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Slew, load and fanout repair, which also completes the scan enable tree
 estimate_parasitics -placement
-repair_design
+repair_design_every_net
 
 # Setup repair sizes and buffers the long wires that global placement leaves
 # between the lanes and the window, ahead of the repair after the tree

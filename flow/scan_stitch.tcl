@@ -326,7 +326,7 @@ buffer_ports -inputs -outputs
 
 # Links that cross the macro columns are long enough to need buffers
 estimate_parasitics -placement
-repair_design
+repair_design_every_net
 
 # Each link loads a functional net with the wire to the next flop's SI
 repair_timing -setup

@@ -155,3 +155,13 @@ proc unrouted_nets {} {
     }
     return $unrouted
 }
+
+# Design repair with the scan controls free. The functional constraints hold
+# scan_en and scan_mode constant, and the timer then leaves the nets behind
+# them without slews, while sign-off checks slew and load on every net.
+proc repair_design_every_net {} {
+    set controls [get_ports {scan_en scan_mode}]
+    unset_case_analysis $controls
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    set_case_analysis 0 $controls
+}
