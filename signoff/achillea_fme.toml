@@ -53,18 +53,9 @@ name     = "hresetn"
 modes    = ["func"]
 input_ns = [0.0, 1.125]
 
-# The scan ports keep their clock's functional budget in func, where they
-# carry functional data only (scan_in unread, scan_out a chain's last flop)
-[[timing.port]]
-name      = "scan_in[[]0]"
-modes     = ["func"]
-input_ns  = [0.0, 1.125]
-
-[[timing.port]]
-name      = "scan_out[[]0]"
-modes     = ["func"]
-output_ns = [0.0, 1.125]
-
+# In func the scan ports carry functional data only (scan_in unread,
+# scan_out a chain's last flop) and take the descriptor and result budget;
+# chain 0's pair takes the wider AHB budget on hclk, which this covers
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
