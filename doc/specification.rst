@@ -442,9 +442,26 @@ Floorplan
 =========
 
 The outline is a rectangle of 1.4:1 whose core holds the macros and the scan
-netlist's cells at 63% utilization. The macros take 18,298 um2 (22 x 702.24,
-4 x 361.15 and 6 x 234.08). With about 15,000 um2 of cells the core is about
-272 x 194 um. It is fixed at RTL freeze from the frozen netlist.
+netlist's cells at 63% utilization. The cell area that counts is that of the
+synthesized standard cells with every flop at the size of its scan twin,
+which replaces it in layout (16,350 um2 for the netlist proposed for freeze).
+Taps, fill, clock tree, port buffers and repair cells are not counted. The
+macros take 18,298 um2 (22 x 702.24, 4 x 361.15 and 6 x 234.08). The core
+height is rounded to the 2.16 um row and track period and the width to
+0.432 um, with a 2.16 um margin on every side.
+
+The outline proposed for RTL freeze (run 10) is given below. From freeze on
+the flow keeps it and only reports the outline that a new netlist would give.
+
+=========================== ======================
+Dimension                   Value
+=========================== ======================
+Die width                   281.232 um
+Die height                  200.880 um
+Die area                    56,494 um2
+Core                        276.912 x 196.560 um
+Starting utilization        0.637
+=========================== ======================
 
 The 26 large macros stand in six columns along the west edge, in the order
 of the data flow, with the pins of each pair facing a shared channel. The

@@ -79,6 +79,16 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 set die_width   [snap [expr {$aspect_ratio * $die_height}] $horizontal_grid]
 set core_width  [expr {$die_width - 2 * $core_margin}]
 
+# From RTL freeze on the outline stays as frozen, and the outline that the
+# netlist would give is only reported
+if {[llength $frozen_die] == 2} {
+    puts [format "floorplan: the netlist gives a die of %.3f x %.3f um, frozen at %.3f x %.3f um" \
+        $die_width $die_height {*}$frozen_die]
+    lassign $frozen_die die_width die_height
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+}
+
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \

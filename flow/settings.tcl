@@ -17,6 +17,10 @@ set core_utilization    0.63
 set aspect_ratio        1.4
 set core_margin         2.16
 
+# Die width and height (um) fixed at RTL freeze, from the frozen netlist's
+# cells at their scan size and the macros at 63% of the core
+set frozen_die          {281.232 200.880}
+
 # Rows and M4 tracks share a 2.16 um period, so the outline, the margin and the
 # macro rows are kept on it and every macro pin lands on a track.
 set vertical_grid       2.16
@@ -109,6 +113,7 @@ set pin_layer_vertical   M5
 
 set power_net           VDD
 set ground_net          VSS
+set supply_voltage      0.7
 set supply_pin_layer    M9
 
 # -----------------------------------------------------------------------------
