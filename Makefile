@@ -54,6 +54,18 @@ check-layout-bad: $(BUILD)/layout/final.def
 audit: $(BUILD)/layout/final.def
 	tclsh scripts/audit_cells.tcl $(BUILD)/cells $(BUILD)/layout/final.def
 
+# The flow's own estimate of the static drop on the routed layout, with the
+# instance powers of the last whole sign-off run and the specified macro
+# powers on top, against 18 mV (3% of 0.7 V less a margin)
+IR_POWER_FILE ?= $(BUILD)/signoff/full/power/instances.tsv
+
+ir-estimate: $(BUILD)/layout/final.def
+	mkdir -p $(BUILD)/ir
+	PLATFORM_DIR=$(PLATFORM_DIR) IR_DEF=$(BUILD)/layout/final.def IR_LIMIT_MV=18 \
+		IR_POWER_FILE=$(IR_POWER_FILE) IR_POWER_MATCH=cell IR_WORK=$(BUILD)/ir \
+		IR_MACRO_MW="fakeram_256x64 3.0 fakeram7_128x64 1.5 fakeregfile_64x64 1.5" \
+		openroad -no_splash -threads 1 -exit scripts/ir_estimate.tcl
+
 cells: $(BUILD)/cells/approved.txt
 
 $(BUILD)/cells/approved.txt: scripts/approved_cells.tcl
@@ -68,4 +80,4 @@ signoff: CLOCK_DEF_STAGE = final
 signoff: gds check-floorplan check-clock check-layout audit scan-shift reset-x equiv
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
 
-.PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit cells ci-flow signoff
+.PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit ir-estimate cells ci-flow signoff
