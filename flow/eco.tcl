@@ -50,6 +50,29 @@ repair_timing -setup
 # the approved list
 unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 repair_timing -hold -hold_margin $repair_hold_margin
+
+# Hold repair leaves a few endpoints under its margin in each round
+# (RSZ-0064), and sign-off reads hold at FF a few picoseconds below this
+# extraction. Each such endpoint with setup slack to spare gets one more hold
+# buffer right before its pin.
+set hold_left {}
+foreach corner {ss ff} {
+    foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $repair_hold_margin \
+            -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        set setup [find_timing_paths -to $pin -corner ss -path_delay max]
+        if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] > $hold_setup_reserve} {
+            dict set hold_left [get_full_name $pin] $pin
+        }
+    }
+}
+dict for {name pin} $hold_left {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SRAM -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+}
+puts "eco: [dict size $hold_left] endpoints under the hold margin got a buffer at their pin"
 set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 
 # Only new and resized cells may move in legalization

@@ -139,6 +139,10 @@ set repair_cap_margin   10
 # about 10 ps below the flow on the first routed layout (0.05 ps against 9.8).
 set repair_hold_margin  15
 
+# Setup slack (ps) that an endpoint must keep at SS to take an extra hold
+# buffer at its pin after hold repair
+set hold_setup_reserve  60
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
