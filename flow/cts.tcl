@@ -62,13 +62,15 @@ foreach iterm $macro_clock_pins {
 puts "cts: [llength $macro_clock_pins] macro clock pins held out of the tree"
 
 # -----------------------------------------------------------------------------
-# Always-enabled gates at the ungated taps
+# Buffers at the ungated taps
 # -----------------------------------------------------------------------------
 
-# Every register sees one gate between the trunk and its leaves. The lane and
-# SATD registers have theirs from the RTL. The others are grouped by location
-# (k-means, seeded from the points furthest from the clock pin and from each
-# other) and each group gets a gate with its enable and test enable tied high.
+# Every register sees one cell between the trunk and its leaves. The lane and
+# SATD registers have their gates from the RTL. The others are grouped by
+# location (k-means, seeded from the points furthest from the clock pin and
+# from each other) and each group hangs on a buffer. Always-enabled gates
+# served here first, but their latches have no partner in the RTL, and the
+# equivalence check of the routed netlist then ended without an answer.
 set points {}
 foreach iterm $ungated_pins {
     lassign [[$iterm getInst] getLocation] x y
@@ -136,31 +138,21 @@ for {set pass 0} {$pass < 30} {incr pass} {
     set centers $moved
 }
 
-set gate_master [$db findMaster $clock_tap_gate]
-set tie_master  [$db findMaster $clock_tap_tie]
+set tap_master [$db findMaster $clock_tap_buffer]
 set tap_nets {}
 set group 0
 foreach center $centers sum $sums {
     set name clock_tap_$group
-    set gate [odb::dbInst_create $block $gate_master $name]
-    set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
-    set high [odb::dbNet_create $block ${name}_enable]
-    set gated [odb::dbNet_create $block ${name}_clk]
-    $gated setSigType CLOCK
-    [$tie findITerm H] connect $high
-    [$gate findITerm ENA] connect $high
-    [$gate findITerm SE] connect $high
-    [$gate findITerm CLK] connect $clock_net
-    [$gate findITerm GCLK] connect $gated
-    lappend tap_nets $gated
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set tapped [odb::dbNet_create $block ${name}_clk]
+    $tapped setSigType CLOCK
+    [$tap findITerm A] connect $clock_net
+    [$tap findITerm Y] connect $tapped
+    lappend tap_nets $tapped
 
     lassign $center x y
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    $tie setLocation [expr {$x + 2 * $dbu}] $y
-    $tie setPlacementStatus PLACED
+    $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $tap setPlacementStatus PLACED
     puts [format "cts: %-14s at %6.1f %6.1f with %5d registers" $name \
         [lindex $center 0] [lindex $center 1] [lindex $sum 2]]
     incr group

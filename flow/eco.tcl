@@ -53,8 +53,10 @@ repair_timing -hold -hold_margin $repair_hold_margin
 
 # Hold repair leaves a few endpoints under its margin in each round
 # (RSZ-0064), and sign-off reads hold at FF a few picoseconds below this
-# extraction. Each such endpoint with setup slack to spare gets one more hold
-# buffer right before its pin.
+# extraction. Each such endpoint with setup slack to spare gets a chain of
+# hold buffers before its pin, one more than every 15 ps that it lacks, at
+# most three. A single buffer gained only 3.5 ps at a register file pin,
+# because it also took the long wire off the driver.
 set hold_left {}
 foreach corner {ss ff} {
     foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $repair_hold_margin \
@@ -64,15 +66,24 @@ foreach corner {ss ff} {
             continue
         }
         set setup [find_timing_paths -to $pin -corner ss -path_delay max]
-        if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] > $hold_setup_reserve} {
-            dict set hold_left [get_full_name $pin] $pin
+        if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] <= $hold_setup_reserve} {
+            continue
+        }
+        set count [expr {min(3, 1 + int(ceil(($repair_hold_margin - [get_property $path slack]) / 15.0)))}]
+        if {![dict exists $hold_left [get_full_name $pin]] || [dict get $hold_left [get_full_name $pin] count] < $count} {
+            dict set hold_left [get_full_name $pin] [dict create pin $pin count $count]
         }
     }
 }
-dict for {name pin} $hold_left {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SRAM -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+set hold_buffers 0
+dict for {name entry} $hold_left {
+    for {set i 0} {$i < [dict get $entry count]} {incr i} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SRAM -load_pins [dict get $entry pin] \
+            -buffer_name hold_pin -net_name hold_pin
+        incr hold_buffers
+    }
 }
-puts "eco: [dict size $hold_left] endpoints under the hold margin got a buffer at their pin"
+puts "eco: [dict size $hold_left] endpoints under the hold margin got $hold_buffers buffers at their pins"
 set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 
 # Only new and resized cells may move in legalization

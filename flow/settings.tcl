@@ -160,11 +160,10 @@ set clock_cluster_size  30
 set clock_cluster_span  50
 set clock_buffer_reach  150
 
-# Ungated registers are grouped by location, and each group hangs on an
-# always-enabled gate of the size that the RTL gives the lane and SATD gates
+# Ungated registers are grouped by location, and each group hangs on a buffer
+# of the drive that the RTL gives the lane and SATD gates
 set clock_tap_groups    10
-set clock_tap_gate      ICGx2_ASAP7_75t_L
-set clock_tap_tie       TIEHIx1_ASAP7_75t_L
+set clock_tap_buffer    BUFx4_ASAP7_75t_L
 
 # Each macro clock pin gets its own buffer, at the depth of the nearest
 # ungated leaf buffer, which must lie within macro_clock_reach (um)
