@@ -89,9 +89,9 @@ The table below lists every finding.
    * - R9
      - The clock plan misses 60 ps of skew and 380 ps of insertion.
      - serious
-     - LVT buffers and gates, gates at trunk taps, equal depth, SRAM clocks
-       joined after the tree; budget rebalanced in R22.
-     - clock tree run (next milestone)
+     - LVT buffers and gates, gates and tap buffers among their registers,
+       SRAM clocks joined after the tree; budget rebalanced in R22.
+     - clock check on the routed layout (runs 09 to 13)
    * - R10
      - Unit estimates and cell area were low.
      - minor
@@ -123,17 +123,17 @@ The table below lists every finding.
      - Hold at the SRAM inputs has no HB cells to repair it.
      - minor
      - The slowest listed buffer repairs hold; area allowed for.
-     - hold at FF after routing (next milestone)
+     - hold at FF after routing (runs 09 to 13)
    * - R16
      - 64 chains of 300 flops leave too little margin.
      - minor
      - The chain count is set from the first synthesis for at most 285 flops.
-     - floorplan and scan check
+     - chain check and shift simulation (at most 264 flops, run 13)
    * - R17
      - Blocks above 8x8 overflow the decoupling.
      - minor
      - Recorded: about 344 cycles an 8x8 tile.
-     - ``sizes`` (cycles per tile)
+     - ``large`` (316 cycles an 8x8 tile in 32x32 blocks)
    * - R18
      - ``rst_n`` and ``hresetn`` assert asynchronously into synchronously
        reset flops and live ports; some flops and SRAM enables take the reset

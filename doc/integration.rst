@@ -41,10 +41,13 @@ which pass one AND gate with the block's synchronized reset.
 Power
 =====
 
-The block's supply pins are on M9 over the whole block. Its static drop
-target is 3% per rail at full load, with 3 mW per 256x64 macro and 1.5 mW
-per other macro; the share of the encoder's own grid comes on top and is the
-integrator's. The drop has not yet been measured.
+The block's supply pins are on M9 over the whole block, 26 straps of each
+net at a 10.8 um pitch. Its static drop target is 3% per rail at full load,
+with 3 mW per 256x64 macro and 1.5 mW per other macro; the share of the
+encoder's own grid comes on top and is the integrator's. Sign-off fed each
+net over all of its M9 straps and read 1.68% (11.8 mV) at the workload's
+279 mW (run 12). A top that feeds the block from sparser bumps adds the drop
+in M9 between them.
 
 Views
 =====
@@ -97,8 +100,11 @@ from the same extraction and differ only in the numbering of coupling nodes.
 The SDC file ties each port budget to the register that the mean clock
 arrival rule picked in the routed tree.
 
-The views were written from a trial routed database, in which the scan
-chains were not yet stitched. Each corner took about 20 s on 2 threads. The
+The views were first written from a trial routed database, in which the
+scan chains were not yet stitched, and the checks and figures of this
+section come from that database. ``make handoff`` then wrote them again
+from run 13's layout in 95 s on 2 threads; those views have not been read
+back. Each corner took about 20 s on 2 threads. The
 abstract and the three models were read back and held against the netlist:
 all 563 ports appear with their direction, and a clock-to-output arc
 matches routed timing (``res_data[8]`` reads 531.1 ps in the SS model at the

@@ -7,30 +7,49 @@ Achillea-FME runs
 Run table
 =========
 
-Every run that decided something is listed below, with its record. Slacks
-are at the SS corner on ``clk`` with ideal clocks, 5% derates and the
-specified uncertainties, from the flow's own report at placement; hold is
-the worst hold slack there. Overflow is that of the global-route estimate
-after its extra passes, in tracks. Cells are the synthesized standard cells.
+Every run that decided something is listed below, with its record. Up to
+run 08 the slacks are at the SS corner on ``clk`` with ideal clocks, 5%
+derates and the specified uncertainties, from the flow's own report at
+placement, and hold is the worst hold slack there. From run 09 on they are
+sign-off's on the routed layout: setup WNS and TNS at SS in ``func``, and
+hold the worst over SS and FF in both modes. Overflow is that of the global
+route, in gcell edges from run 09 on and in tracks before, and DRC is the
+router's violation count. Cells are the synthesized standard cells, and the
+area is the die's. A dash marks a figure that the run did not give, and
+n/r one that it gave but the record did not keep.
 
-==== ========= ========== ========= ========== ======== ======== ===== ========== =========================
-Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold     Overflow DRC   Cells      Record
-==== ========= ========== ========= ========== ======== ======== ===== ========== =========================
-01   47ee059   synthesis  --        --         --       --       --    94,252     `01-first-synthesis`_
-02   47ee059   placement  -104.6    -1,093     +17      0        --    94,252     `02-first-placement`_
-03   7cee2e4   placement  -40.9     -464       --       --       --    99,297     `03-05-rtl-timing`_
-04   6157e4a   placement  -37.0     -235       --       --       --    99,296     `03-05-rtl-timing`_
-05   a0d4c38   placement  -103.4    -1,476     +24      --       --    104,747    `03-05-rtl-timing`_
-06   9736076   placement  -54.5     --         +17      17       --    104,664    `06-07-setup-repair`_
-07   e8cb2f9   placement  +7.6      0          +24      22       --    104,658    `06-07-setup-repair`_
-08   2ef48f9   clock tree +5.2      0          +7 (FF)  --       --    104,658    `08-first-clock-tree`_
-==== ========= ========== ========= ========== ======== ======== ===== ========== =========================
+==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
+Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells      Area     Record
+==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
+01   47ee059   synthesis  --        --         --        --       --    94,252     --       `01-first-synthesis`_
+02   47ee059   placement  -104.6    -1,093     +17       0        --    94,252     n/r      `02-first-placement`_
+03   7cee2e4   placement  -40.9     -464       --        --       --    99,297     n/r      `03-05-rtl-timing`_
+04   6157e4a   placement  -37.0     -235       --        --       --    99,296     n/r      `03-05-rtl-timing`_
+05   a0d4c38   placement  -103.4    -1,476     +24       --       --    104,747    n/r      `03-05-rtl-timing`_
+06   9736076   placement  -54.5     --         +17       17       --    104,664    57,715   `06-07-setup-repair`_
+07   e8cb2f9   placement  +7.6      0          +24       22       --    104,658    57,715   `06-07-setup-repair`_
+08   2ef48f9   clock tree +5.2      0          +7 (FF)   --       --    104,658    57,715   `08-first-clock-tree`_
+09   11553c1   sign-off   +12.9     0          +0.05     0        0     104,658    57,715   `09-first-full-pass`_
+10   a73ad65   sign-off   +10.5     0          +11.5     n/r      0     104,405    56,494   `10-second-sign-off`_
+11   893873b   sign-off   +7.3      0          -0.76     n/r      0     104,405    56,494   `11-power-grid`_
+12   d9360d2   sign-off   +6.7      0          +5.6      n/r      0     104,405    56,494   `12-first-pass`_
+13   df4c1cb   sign-off   +13.1     0          +11.5     1        0     104,405    56,494   `13-final-layout`_
+==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
-No run has reached routing yet, so no DRC count exists. Run 08 is a trial of
-the clock tree stage outside CI.
+Runs 08 to 13 ran outside CI, which takes the flow through routing on every
+landing. Runs 09 to 13 are whole sign-off runs. Run 12 passed with
+always-enabled gates at the ungated clock taps, and run 13 signs off the
+layout with buffers there. ``signoff.csv`` holds run 13's main figures; it
+is written by the sign-off command with ``--record``, and its check holds
+later runs to them.
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-05-rtl-timing: 03-05-rtl-timing.rst
 .. _06-07-setup-repair: 06-07-setup-repair.rst
 .. _08-first-clock-tree: 08-first-clock-tree.rst
+.. _09-first-full-pass: 09-first-full-pass.rst
+.. _10-second-sign-off: 10-second-sign-off.rst
+.. _11-power-grid: 11-power-grid.rst
+.. _12-first-pass: 12-first-pass.rst
+.. _13-final-layout: 13-final-layout.rst

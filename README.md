@@ -9,51 +9,95 @@ three alternative filter sets. One unit serves one encode pipe at 1.40 GHz,
 one 8x8 block per 360 cycles. It is hardened flat on ASAP7 with 32 SRAM
 macros and the yield-approved cell list.
 
-![Placed layout](runs/images/place.png)
+![Routed layout](runs/images/final.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports, registers and reset behaviour (`interface.rst`), the unit interfaces
-(`units.rst`) and the plan review (`design_review.rst`). Runs are recorded in
+(`units.rst`), the plan review (`design_review.rst`) and the integration
+notes with the hand-off views (`integration.rst`). Runs are recorded in
 `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete and pass; the flow reaches placement. Clock tree,
-routing, GDS and the full sign-off run are the next milestone.
+Sign-off gives **SIGNOFF PASS** on the routed layout of run 13 (commit
+df4c1cb), in both modes at the SS, TT and FF corners, and the project's own
+checks pass on it: clock skew and insertion, the instance audit, the chain
+check, the shift through every chain, the four-state reset simulation and
+the equivalence of the routed netlist with the RTL. These were run stage by
+stage from committed files; `make signoff` as one command from a clean
+checkout has not been run yet. The outline is proposed for RTL freeze.
 
-The table below gives the targets against the latest measured figures.
+The table below gives the targets against the measured figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload`, commit 3c70b9b |
-| Throughput, 32x32 blocks | recorded | 323 cycles an 8x8 tile | bench `sizes`, commit 3c70b9b |
-| Cells (synthesized) | 170,000 ceiling, about 85,000 planned | 104,658 | run 07 |
-| SLVT share | at most 28% | 8.1% (synthesis) | run 07 |
-| Off-list instances | 0 | 0 (synthesis) | run 07 |
-| clk setup at SS, placed, ideal clocks | 0 at sign-off; -36 ps at placement | +7.6 ps | run 07, commit e8cb2f9 |
-| Outline | 1.4:1 at 63% | 284.256 x 203.040 um, 0.623 | run 07 (trial until RTL freeze) |
-| clk skew, insertion | 60 ps, 380 ps | not yet built | |
-| Static IR drop | 3% per rail | not yet measured | |
-| Sign-off | SIGNOFF PASS | lock, design, bench, early checks pass | CI |
+| Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload`, run 13 |
+| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | bench `large`, run 13 |
+| Setup, func, SS | 0 ps | +13.1 ps | sign-off, run 13 |
+| Hold, SS and FF, both modes | 0 ps | +11.5 ps (FF) | sign-off, run 13 |
+| clk skew, SS | 60 ps | 38.4 ps | `make check-clock`, run 13 |
+| clk insertion, SS | 380 ps | 357.8 (latest pin), 334 (mean) ps | `make check-clock`, run 13 |
+| Static IR drop | 3% per rail | 1.68% (11.8 mV) | sign-off, run 13 |
+| Router violations | 0 | 0 | flow and sign-off, run 13 |
+| Off-list instances, routed | 0 | 0 of 265,255 | `make audit`, run 13 |
+| SLVT share, routed | at most 28% | 4.35% | `make audit`, run 13 |
+| Cells, synthesized | 170,000 ceiling, about 85,000 planned | 104,405 | sign-off, run 13 |
+| Outline | 1.4:1 at 63% | 281.232 x 200.880 um (proposed for RTL freeze) | run 13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 13 |
+
+Commit df4c1cb holds the flow of run 13.
+
+## Open items
+
+- The clock trunk is the tree builder's. No trunk is hand-built, and the
+  trunk's double width and spacing rule does not keep it on M6 and M7.
+- The ungated clock taps are buffers, not the planned always-enabled gates,
+  because the equivalence check could not settle a routed netlist with those
+  gates (`tools/README.rst`).
+- Sign-off reads hold at FF up to 10 ps below the flow's own extraction, so
+  the 15 ps hold margin leaves +11.5 ps.
+- The drop analysis adds the specified macro powers to the macros' Liberty
+  power, 9.2 mW for each register file; the grid passes with that.
+- The hand-off views of run 13 were not read back, and no top has read them.
+- Five mutants survive (three in control logic), within the bars.
+- The assertion `head_free` in `fme_desc_queue` can fire at the first edge
+  from an all-ones start, before reset acts (seen in a simulation only).
 
 ## Building and testing
 
 The project needs the machine's installed tools: `signoff` (the sign-off
 command), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, Verilator and `tclsh`. `build/` is where every
-result goes.
+`tools/README.rst`, OpenROAD, KLayout, Verilator and `tclsh`. `build/` is
+where every result goes.
 
 The test command, which CI runs:
 
     make test
 
 It runs `signoff run signoff/achillea_fme.toml --only lock,design,bench,coverage`.
-Other targets: `make mutants`, `make synth`, `make place`, `make early`
-(sign-off's early checks on the placed design), `make check-floorplan`, and
-`make sim TEST=workload` (a four-state run of one bench test). `make signoff`
-runs the whole sign-off command; it fails until the layout reaches GDS.
-`.ci/run` is the CI script.
 
-The sign-off command is the project's sign-off; what it does not yet pass is
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make mutants` | sign-off's mutant check of the testbench |
+| `make final` | the flow from synthesis through routing, the timing ECO and fill |
+| `make gds` | the GDS merge of the routed layout |
+| `make handoff` | LEF, netlist, SDC, and timing model and SPEF for each corner |
+| `make early` | sign-off's early checks on the placed design |
+| `make check-floorplan` | outline, macros, pins, taps and scan chains |
+| `make check-clock CLOCK_DEF_STAGE=final` | clk skew and insertion on the routed layout at SS, FF and TT |
+| `make check-layout` | unrouted nets, router violations, supplies and slack against `signoff/pending` |
+| `make audit` | the instance audit of the routed layout |
+| `make scan-shift`, `make reset-x` | the netlist simulations: shift through every chain, and the four-state reset |
+| `make equiv` | equivalence of the routed netlist with the RTL |
+| `make ir-estimate` | the flow's own static drop estimate |
+| `make signoff` | everything above to GDS, then the whole sign-off command |
+
+Each own check has a `-bad` target, or a case under `tests/cases/`, on which
+it must fail. `.ci/run` is the CI script; it runs the flow through routing
+and the checks above except the GDS, the hand-off views and the whole
+sign-off run, which takes about 25 minutes and 36 GB.
+
+The sign-off command is the project's sign-off; what it does not pass is
 listed in `signoff/pending`.
