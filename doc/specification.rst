@@ -496,12 +496,14 @@ Clock tree and power grid
 =========================
 
 ``clk`` enters at the south-east corner. Clock buffers and gates are LVT.
-Every register sees exactly one clock gate. The lane and SATD gates stand
-among their own registers, and the ungated registers form ten groups by
-location, each behind an always-enabled gate of the same size (``ICGx2``,
-enable and test enable tied high). The tree builder balances the gates and
-their leaves, and the nets from the port to the gate clock pins form the
-trunk, routed at double width and spacing. The SRAM and register-file clock
+Every register sees exactly one cell at its tap. The lane and SATD gates
+stand among their own registers, and the ungated registers form ten groups
+by location, each behind a tap buffer (``BUFx4`` at first, sized by the tree
+builder). The tree builder balances the taps and their leaves, and the nets
+from the port to the tap inputs form the trunk, routed at double width and
+spacing. Always-enabled gates stood at the ungated taps first, but a routed
+netlist with them could not be proved equal to the RTL, because their
+latches have no partner there. The SRAM and register-file clock
 pins are taken off the clock before the tree is built, and each is then fed
 by a buffer beside its pin from the ungated net whose arrival best matches
 the registers'. ``hclk`` has a small tree in the east.
