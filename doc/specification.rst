@@ -499,9 +499,9 @@ Clock tree and power grid
 Every register sees exactly one cell at its tap. The lane and SATD gates
 stand among their own registers, and the ungated registers form ten groups
 by location, each behind a tap buffer (``BUFx4`` at first, sized by the tree
-builder). The tree builder balances the taps and their leaves, and the nets
-from the port to the tap inputs form the trunk, routed at double width and
-spacing. Always-enabled gates stood at the ungated taps first, but a routed
+builder). The tree builder balances the taps and their leaves. Every clk
+net from the port through tree buffers, the ungated tree below the tap
+buffers included, is routed at double width and spacing. Always-enabled gates stood at the ungated taps first, but a routed
 netlist with them could not be proved equal to the RTL, because their
 latches have no partner there. The SRAM and register-file clock
 pins are taken off the clock before the tree is built, and each is then fed

@@ -213,7 +213,9 @@ clock_tree_synthesis \
 # Trunk rule
 # -----------------------------------------------------------------------------
 
-# The trunk is every clk net from the port up to the gates' clock pins
+# The rule goes on every clk net from the port through tree buffers, up to
+# the lane and SATD gates' clock pins. The tap buffers are tree buffers too,
+# so the ungated tree below them takes the rule as well (317 nets in run 13).
 create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
 set trunk_nets {}
 set pending [list $clock_net]
@@ -237,8 +239,8 @@ puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
 # Macro clock pins joined to the register tree
 # -----------------------------------------------------------------------------
 
-# Leaf buffers of the ungated tree: buffers behind the always-enabled gates
-# that drive register clock pins
+# Leaf buffers of the ungated tree: buffers behind the tap buffers that drive
+# register clock pins
 set leaf_buffers {}
 set pending $tap_nets
 while {[llength $pending] > 0} {
