@@ -50,7 +50,8 @@ Commit df4c1cb holds the flow of run 13.
 ## Open items
 
 - The clock trunk is the tree builder's. No trunk is hand-built, and the
-  trunk's double width and spacing rule does not keep it on M6 and M7.
+  double width and spacing rule does not keep it on M6 and M7; it also
+  covers the ungated tree below the tap buffers.
 - The ungated clock taps are buffers, not the planned always-enabled gates,
   because the equivalence check could not settle a routed netlist with those
   gates (`tools/README.rst`).
