@@ -52,6 +52,12 @@ run's, with an empty home folder: 17 steps in 22 minutes, the flow through
 routing and equivalence included, while this sign-off run used the machine
 too.
 
+``make signoff`` on a clean clone of commit a1b9346, with an empty home
+folder, then rebuilt the level to GDS, ran the project's checks (all
+passed) and the sign-off command, in 35 minutes. It gave the same figures
+to the last digit and SIGNOFF PASS with the record check passing; the lock
+check had nothing to compare in that clone.
+
 Not checked here: the hand-built trunk of the clock plan does not exist (the
 tree builder's buffers carry the trunk, whose double width and spacing rule
 does not keep it on M6 and M7), and the views of ``make handoff`` were not

@@ -23,9 +23,10 @@ Sign-off gives **SIGNOFF PASS** on the routed layout of run 13 (commit
 df4c1cb), in both modes at the SS, TT and FF corners, and the project's own
 checks pass on it: clock skew and insertion, the instance audit, the chain
 check, the shift through every chain, the four-state reset simulation and
-the equivalence of the routed netlist with the RTL. These were run stage by
-stage from committed files; `make signoff` as one command from a clean
-checkout has not been run yet. The outline is proposed for RTL freeze.
+the equivalence of the routed netlist with the RTL. `make signoff` on a
+clean clone of commit a1b9346 rebuilt the layout to GDS, ran those checks
+and the sign-off command, and gave the same figures and SIGNOFF PASS in 35
+minutes. The outline is proposed for RTL freeze.
 
 The table below gives the targets against the measured figures.
 
