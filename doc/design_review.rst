@@ -166,7 +166,7 @@ The table below lists every finding.
      - The clock insertion budget adds up to 395 ps against 380 ps.
      - minor
      - Rebudgeted to 30, 150, 60 and 115 ps, 355 ps in all.
-     - clock tree run (next milestone)
+     - clock check of run 13 (``make check-clock``)
    * - R23
      - Choosing ``LANES`` by closeness to 85,000 cells can pick three lanes,
        which cannot meet 360 cycles.

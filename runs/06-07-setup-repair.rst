@@ -47,6 +47,6 @@ The picture (``runs/images/place.png``) is made from run 07's placed DEF by
 The horizontal filters are still stretched: setup repair hides the long
 wires with sizing and buffering rather than removing them, so the paths may
 return after the clock tree. The global-route estimate still overflows by
-22 tracks, near the mouths of channels B and C. Both are open for the next
-milestone. Slacks here use ideal clocks and placement parasitics; none of
-this is a sign-off figure.
+22 tracks, near the mouths of channels B and C. Both were left to the clock
+tree and routing runs. Slacks here use ideal clocks and placement
+parasitics; none of this is a sign-off figure.

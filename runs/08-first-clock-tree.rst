@@ -30,5 +30,5 @@ is a window macro's clock (``u_window.g_buffer[1].g_bank[3]``): the macro
 buffers hang one level too deep for the columns furthest from the
 south-east entry. No trunk was built yet, the six clock gates stand where
 placement left them, and no always-enabled gates exist at the ungated taps.
-These are the next milestone's work. The figures rest on placement
+These were left to the later clock tree runs. The figures rest on placement
 estimates, not extracted wires.
