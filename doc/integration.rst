@@ -8,7 +8,7 @@ Placement in the encoder
 ========================
 
 Achillea-FME is one flat hard block of 281.232 x 200.880 um (56,494 um2),
-the outline proposed for RTL freeze (run 10). Its reference and original fill
+the outline fixed at RTL freeze (run 10). Its reference and original fill
 ports face west, toward the reference cache, its descriptor and result ports
 face north across the channel to motion search and mode decision, the AHB
 slave faces south, and the clocks and resets enter at the south end of the

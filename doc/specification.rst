@@ -444,14 +444,15 @@ Floorplan
 The outline is a rectangle of 1.4:1 whose core holds the macros and the scan
 netlist's cells at 63% utilization. The cell area that counts is that of the
 synthesized standard cells with every flop at the size of its scan twin,
-which replaces it in layout (16,350 um2 for the netlist proposed for freeze).
+which replaces it in layout (16,350 um2 for the frozen netlist).
 Taps, fill, clock tree, port buffers and repair cells are not counted. The
 macros take 18,298 um2 (22 x 702.24, 4 x 361.15 and 6 x 234.08). The core
 height is rounded to the 2.16 um row and track period and the width to
 0.432 um, with a 2.16 um margin on every side.
 
-The outline proposed for RTL freeze (run 10) is given below. From freeze on
-the flow keeps it and only reports the outline that a new netlist would give.
+The outline was fixed at RTL freeze from the netlist of run 10 and is given
+below. The flow keeps it, and for any other netlist only reports the outline
+that the rule above would give.
 
 =========================== ======================
 Dimension                   Value
@@ -563,13 +564,21 @@ Hold is repaired with the slowest listed buffer, since no HB cell is listed.
 Size and sign-off
 =================
 
-The design is one flat level. ``LANES`` stays at 4 unless the first synthesis
-exceeds the sign-off machine's capacity of about 110,000 cells, because three
-lanes cannot meet the 360-cycle goal: the horizontal passes of stages B and
-C alone would take at least 320 cycles. The locked limits hold the kit, a cell ceiling, the
-clocks by mode, the port budgets in ``func``, the 3% drop, M7 as the top
-signal layer, the macro powers and the throughput goal. The outline joins
-them at RTL freeze. The project's own scripts measure skew, insertion delay,
+The design is one flat level. The plan estimated about 85,000 cells. The
+frozen netlist has 104,405 synthesized standard cells at ``LANES`` = 4 (run
+13). The first synthesis gave 94,252 (run 01). The extra horizontal filter
+stage of run 03 and the vertical products split over two stages in run 05,
+both made to meet the clock at placement, took it to 104,747, and the
+reset synchronizer change of run 10 to 104,405. Nothing was added or removed
+to move the count.
+
+``LANES`` stays at 4 unless synthesis exceeds the sign-off machine's
+capacity of about 110,000 cells, because three lanes cannot meet the
+360-cycle goal: the horizontal passes of stages B and C alone would take at
+least 320 cycles. The locked limits hold the kit, a cell ceiling, the clocks
+by mode, the port budgets in ``func``, the 3% drop, M7 as the top signal
+layer, the macro powers and the throughput goal. The outline joined them at
+RTL freeze, as a goal of at most 56,500 um2 of die area. The project's own scripts measure skew, insertion delay,
 utilization, outline, pin sides, macro orientation, chain lengths, the
 approved list and the SLVT share, and run the scan shift and four-state reset
 simulations. The block is a single level, so flat timing across a hierarchy
