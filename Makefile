@@ -35,18 +35,18 @@ check-floorplan: $(BUILD)/layout/scan_stitch.def
 
 # Routed results: unrouted nets, router violations, supplies and slack, with
 # the misses that signoff/pending lists allowed
-check-layout: $(BUILD)/layout/final.def
+check-layout: $(BUILD)/layout/final.def $(BUILD)/layout/final_timing.rpt
 	tclsh scripts/check_layout.tcl $(BUILD)/layout signoff/pending
 
 # The check must fail on reports with router violations, an unrouted net and
 # a setup miss, when nothing is pending
-check-layout-bad: $(BUILD)/layout/final.def
+check-layout-bad: $(BUILD)/layout/final.def $(BUILD)/layout/final_timing.rpt
 	@tclsh tests/cases/layout_reports_faulty.tcl $(BUILD)/layout $(BUILD)/layout/bad/reports
 	@if tclsh scripts/check_layout.tcl $(BUILD)/layout/bad/reports /dev/null > $(BUILD)/layout/bad/reports/check.log; then \
 		cat $(BUILD)/layout/bad/reports/check.log; echo "check-layout-bad: the faulty reports passed"; exit 1; fi
 	@grep -q '^FAIL  routing:nets .* 1 signal nets without wires' $(BUILD)/layout/bad/reports/check.log \
 		&& grep -q '^FAIL  routing:drc .* 3 router violations$$' $(BUILD)/layout/bad/reports/check.log \
-		&& grep -q '^FAIL  slack:negative .*clk setup/ss -12.5 ps' $(BUILD)/layout/bad/reports/check.log \
+		&& grep -q '^FAIL  slack:negative .*clk func setup/ss -12.5 ps' $(BUILD)/layout/bad/reports/check.log \
 		|| { cat $(BUILD)/layout/bad/reports/check.log; echo "check-layout-bad: wrong failure"; exit 1; }
 	@echo "check-layout-bad: the faulty reports fail as they must"
 

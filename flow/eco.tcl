@@ -12,16 +12,12 @@ set block [ord::get_db_block]
 # Extracted timing
 # -----------------------------------------------------------------------------
 
-# Shorts that the router left are counted in its own report. Extraction keeps
-# its result despite them, so that timing is still measured.
-proc extract_and_time {spef title} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
-    write_spef $spef
-    read_spef $spef
-    return [timing_summary $title]
+# The routed layout comes with sign-off's extraction of it, made from its
+# DEF. Repaired nets take the router's estimate from here on.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ROUTE_SPEF)
 }
-
-lassign [extract_and_time $results_dir/route.spef "Routed timing, extracted"] missed routed_summary
+lassign [timing_summary "Routed timing, sign-off extraction"] missed routed_summary
 puts $routed_summary
 
 set report [open $results_dir/eco_timing.rpt w]
@@ -49,17 +45,16 @@ repair_timing -setup
 # The slow SRAM flavour of BUFx2 is the hold buffer, because no HB cell is on
 # the approved list
 unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold repair leaves a few endpoints under its margin in each round
-# (RSZ-0064), and sign-off reads hold at FF a few picoseconds below this
-# extraction. Each such endpoint with setup slack to spare gets a chain of
+# (RSZ-0064). Each such endpoint with setup slack to spare gets a chain of
 # hold buffers before its pin, one more than every 15 ps that it lacks, at
 # most three. A single buffer gained only 3.5 ps at a register file pin,
 # because it also took the long wire off the driver.
 set hold_left {}
 foreach corner {ss ff} {
-    foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $repair_hold_margin \
+    foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $eco_hold_margin \
             -group_path_count 200 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         if {[string first / [get_full_name $pin]] < 0} {
@@ -69,7 +64,7 @@ foreach corner {ss ff} {
         if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] <= $hold_setup_reserve} {
             continue
         }
-        set count [expr {min(3, 1 + int(ceil(($repair_hold_margin - [get_property $path slack]) / 15.0)))}]
+        set count [expr {min(3, 1 + int(ceil(($eco_hold_margin - [get_property $path slack]) / 15.0)))}]
         if {![dict exists $hold_left [get_full_name $pin]] || [dict get $hold_left [get_full_name $pin] count] < $count} {
             dict set hold_left [get_full_name $pin] [dict create pin $pin count $count]
         }
@@ -148,15 +143,10 @@ write_stage eco
 # Reports
 # -----------------------------------------------------------------------------
 
-lassign [extract_and_time $results_dir/eco.spef "After repair, extracted"] missed eco_summary
-puts $eco_summary
-
+# Timing after repair is read on the final layout, with sign-off's extraction
 set report [open $results_dir/eco_timing.rpt a]
 puts $report ""
 puts $report "[llength $changed] cells added, resized or moved, $rerouted nets rerouted"
+puts $report "$hold_buffers hold buffers at [dict size $hold_left] endpoints under the margin after repair"
 puts $report "[drt::detailed_route_num_drvs] router violations after rerouting"
-puts $report ""
-puts $report $eco_summary
 close $report
-
-write_paths $results_dir/eco_paths.rpt

@@ -58,16 +58,6 @@ write_verilog -remove_cells $physical_masters $results_dir/final.v
 # Reports
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-
-lassign [timing_summary "Final timing, extracted"] missed final_summary
-set channel [open $results_dir/final_timing.rpt w]
-puts $channel $final_summary
-close $channel
-write_paths $results_dir/final_paths.rpt
-
 # Grid faults go to a file of their own, so both nets are always checked
 set grid_faults 0
 foreach net [list $power_net $ground_net] {

@@ -135,9 +135,15 @@ set repair_dont_use     {*_ASAP7_75t_SRAM}
 set repair_slew_margin  10
 set repair_cap_margin   10
 
-# Hold is repaired to this slack (ps) at SS and FF. Sign-off read hold at FF
-# about 10 ps below the flow on the first routed layout (0.05 ps against 9.8).
+# Hold is repaired to this slack (ps) at SS and FF after the clock tree, on
+# estimated wires. The routed layout is repaired again on extracted ones.
 set repair_hold_margin  15
+
+# Hold margin (ps) of the repair on the routed layout, which reads sign-off's
+# extraction. The router's timer then reads register paths within 2 ps of
+# sign-off at FF (run 13: 11.6 against 11.5), and flat timing at the top
+# reads hold inside a block 4 to 6 ps lower than the block alone.
+set eco_hold_margin     8
 
 # Setup slack (ps) that an endpoint must keep at SS to take an extra hold
 # buffer at its pin after hold repair

@@ -89,21 +89,22 @@ if {$grid < 0} {
 # Slack
 # -----------------------------------------------------------------------------
 
-# Rows of the slack table: clock, check/corner, WNS, TNS, failing endpoints
+# Rows of the slack table: clock, mode, check/corner, WNS, TNS, failing
+# endpoints
 set rows 0
 set negative {}
 foreach line [read_lines $layout_dir/final_timing.rpt] {
-    if {[regexp {^(\S+)\s+((?:setup|hold)/\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s*$} $line -> clock check wns tns count]} {
+    if {[regexp {^(\S+)\s+(\S+)\s+((?:setup|hold)/\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s*$} $line -> clock mode check wns tns count]} {
         incr rows
         if {$wns eq "none"} {
             continue
         }
         if {![string is double -strict $wns]} {
-            verdict slack:table 0 "unreadable slack '$wns' for $clock $check"
+            verdict slack:table 0 "unreadable slack '$wns' for $clock $mode $check"
             continue
         }
         if {$wns < 0} {
-            lappend negative "$clock $check $wns ps ($count endpoints)"
+            lappend negative "$clock $mode $check $wns ps ($count endpoints)"
         }
     }
 }

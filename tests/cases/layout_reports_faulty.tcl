@@ -30,5 +30,5 @@ rewrite $layout_dir/final_summary.rpt $out_dir/final_summary.rpt {
     {^(signal nets without wires\s+)\d+} {\11}
 }
 rewrite $layout_dir/final_timing.rpt $out_dir/final_timing.rpt {
-    {^(clk\s+setup/ss\s+)\S+} {\1-12.5}
+    {^(clk\s+func\s+setup/ss\s+)\S+} {\1-12.5}
 }
