@@ -20,7 +20,8 @@ LAYOUT_ENV = \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	SDC_FILE=$(LAYOUT_SDC) \
-	APPROVED_CELLS=$(APPROVED_CELLS)
+	APPROVED_CELLS=$(APPROVED_CELLS) \
+	ROUTE_SPEF=$(LAYOUT)/route_rcx.spef
 
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC) $(APPROVED_CELLS)
 
@@ -31,7 +32,7 @@ place_inputs        := $(LAYOUT_COMMON) flow/place.tcl $(LAYOUT)/scan_swap.odb
 scan_stitch_inputs  := $(LAYOUT_COMMON) flow/scan_stitch.tcl $(LAYOUT)/place.odb
 cts_inputs          := $(LAYOUT_COMMON) flow/cts.tcl $(LAYOUT)/scan_stitch.odb
 route_inputs        := $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/cts.odb
-eco_inputs          := $(LAYOUT_COMMON) flow/eco.tcl $(LAYOUT)/route.odb
+eco_inputs          := $(LAYOUT_COMMON) flow/eco.tcl $(LAYOUT)/route.odb $(LAYOUT)/route_rcx.spef
 final_inputs        := $(LAYOUT_COMMON) flow/final.tcl $(LAYOUT)/eco.odb
 
 # -----------------------------------------------------------------------------
@@ -57,6 +58,70 @@ $(LAYOUT)/$(1).odb $(LAYOUT)/$(1).def &: $(LAYOUT)/$(1).sum
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# -----------------------------------------------------------------------------
+# Extraction and routed timing
+# -----------------------------------------------------------------------------
+
+# OpenRCX in OpenROAD extracts the routed stages as sign-off does, because
+# the router's own extraction reads about 15% more wire capacitance. The
+# date line is blanked, so that an unchanged layout gives the same file.
+$(LAYOUT)/%_rcx.spef: $(LAYOUT)/%.def flow/extract.tcl flow/views.tcl
+	@echo "layout: extraction of $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$< EXTRACT_SPEF=$@.new \
+		/usr/bin/time -f "layout: extraction of $* took %e s, peak %M kB" \
+		openroad -no_splash -threads 1 -exit flow/extract.tcl > $(LAYOUT)/$*_rcx.log 2> $(LAYOUT)/$*_rcx.err \
+		|| { tail -n 20 $(LAYOUT)/$*_rcx.log; cat $(LAYOUT)/$*_rcx.err; rm -f $@.new; exit 1; }
+	@sed -i 's/^\*DATE .*/*DATE ""/' $@.new
+	@mv $@.new $@
+	@tail -n 1 $(LAYOUT)/$*_rcx.err
+
+# Copies of the sequential libraries without the condition on the clock
+# gates' falling clock arc (ten gates a file; the power tables keep theirs).
+# With it, a gate whose SE is held at 1 passes no clock in shift mode and its
+# registers go untimed, while sign-off times them (run 14: shift hold at SS
+# 37.9 ps in the flow, 22.8 in sign-off).
+SEQ_COPY  := $(BUILD)/liberty
+SEQ_FILES := $(foreach flavor,RVT LVT SLVT SRAM,$(foreach tag,SS TT FF,$(SEQ_COPY)/asap7sc7p5t_SEQ_$(flavor)_$(tag)_nldm_220123.lib))
+
+$(SEQ_COPY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@awk '/timing_type : combinational/ {arc = 1} \
+		arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {arc = 0; next} \
+		/cell_rise|cell_fall/ {arc = 0} {print}' $< > $@.new
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 10 \
+		|| { echo "layout: $< does not hold the ten clock gate conditions"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Each mode at each corner in an OpenROAD session of its own, as sign-off
+# times them; the table joins them
+TIMING_MODES   := func shift
+TIMING_CORNERS := ss tt ff
+TIMING_THREADS ?= 2
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(LAYOUT)/final_timing_$(mode)_$(corner).rpt))
+timing_inputs  := flow/final_timing.tcl flow/views.tcl $(LAYOUT)/final.def $(LAYOUT)/final_rcx.spef $(SEQ_FILES)
+
+define timing_session
+$(LAYOUT)/final_timing_$(1)_$(2).rpt: $(timing_inputs) constraints/achillea_fme_$(1).sdc
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT) NUM_CORES=$(TIMING_THREADS) \
+		TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SPEF=$(LAYOUT)/final_rcx.spef TIMING_SEQ_DIR=$(SEQ_COPY) \
+		TIMING_SDC=constraints/achillea_fme_$(1).sdc \
+		openroad -no_splash -threads $(TIMING_THREADS) -exit flow/final_timing.tcl \
+		> $(LAYOUT)/final_timing_$(1)_$(2).log 2>&1 \
+		|| { rm -f $$@; tail -n 40 $(LAYOUT)/final_timing_$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "layout: no timing table for $(1) at $(2)"; exit 1; }
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_session,$(mode),$(corner)))))
+
+# The sessions run three at a time, also under a serial make
+$(LAYOUT)/final_timing.rpt: $(timing_inputs) constraints/achillea_fme_func.sdc constraints/achillea_fme_shift.sdc
+	@echo "layout: routed timing, $(words $(TIMING_REPORTS)) sessions"
+	@$(MAKE) --no-print-directory -j 3 $(TIMING_REPORTS)
+	@{ echo "Routed timing, sign-off extraction, one corner a session"; echo; \
+		printf '%-8s %-6s %-9s %10s %12s %10s\n' clock mode check "WNS (ps)" "TNS (ps)" failing; \
+		cat $(TIMING_REPORTS); } > $@
+	@cat $@
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -122,7 +187,7 @@ cts: $(LAYOUT)/cts.def
 
 route: $(LAYOUT)/route.def
 
-final: $(LAYOUT)/final.def $(LAYOUT)/final.png
+final: $(LAYOUT)/final.def $(LAYOUT)/final.png $(LAYOUT)/final_timing.rpt
 
 gds: $(LAYOUT)/final.gds
 
@@ -150,37 +215,91 @@ check-clock-bad: $(LAYOUT)/$(CLOCK_DEF_STAGE).def
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-HANDOFF        := $(BUILD)/handoff
+HANDOFF        ?= $(BUILD)/handoff
+VIEW_LAYOUT    ?= $(LAYOUT)
 VIEW_SDC       ?= constraints/achillea_fme_views.sdc
-handoff_inputs := flow/settings.tcl flow/handoff.tcl $(VIEW_SDC) $(LAYOUT)/final.odb
+VIEW_SHIFT_SDC ?= constraints/achillea_fme_views_shift.sdc
+VIEW_THREADS   ?= $(PNR_THREADS)
+
+# Parasitics of each corner, by default the routed layout's sign-off
+# extraction, which the kit's single RC model gives for all three. A % in the
+# name stands for the corner (ss, tt, ff), for a flow that writes one file a
+# corner.
+VIEW_SPEF      ?= $(VIEW_LAYOUT)/final_rcx.spef
+view_spef       = $(subst %,$(1),$(VIEW_SPEF))
+
+handoff_inputs := flow/settings.tcl flow/views.tcl flow/handoff.tcl $(VIEW_SDC) $(VIEW_LAYOUT)/final.odb
 
 # One router session a corner, because a session with several corners gives
 # every timing model the slow clock-to-output. The slow session also writes
-# the views that do not depend on the corner.
+# the abstract and the constraints of both modes.
 define handoff_corner
-$(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(handoff_inputs)
+$(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(handoff_inputs) $(3) $(call view_spef,$(1))
 	@mkdir -p $(HANDOFF)
 	@echo "handoff: $(1)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT) NUM_CORES=$(PNR_THREADS) \
-		HANDOFF_DIR=$(HANDOFF) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$(1) \
+	@cp $(call view_spef,$(1)) $(HANDOFF)/achillea_fme_$(1).spef
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(VIEW_LAYOUT) NUM_CORES=$(VIEW_THREADS) \
+		HANDOFF_DIR=$(HANDOFF) VIEW_SDC=$(VIEW_SDC) VIEW_SHIFT_SDC=$(VIEW_SHIFT_SDC) VIEW_CORNER=$(1) \
 		/usr/bin/time -f "handoff: $(1) took %e s, peak %M kB" \
-		$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF)/$(1).log flow/handoff.tcl \
+		$(PNR) -threads $(VIEW_THREADS) -no_splash -exit -log $(HANDOFF)/$(1).log flow/handoff.tcl \
 		> /dev/null 2> $(HANDOFF)/$(1).err \
-		|| { tail -n 40 $(HANDOFF)/$(1).log; cat $(HANDOFF)/$(1).err; exit 1; }
+		|| { rm -f $(HANDOFF)/achillea_fme_$(1).lib; tail -n 40 $(HANDOFF)/$(1).log; cat $(HANDOFF)/$(1).err; exit 1; }
 	@tail -n 1 $(HANDOFF)/$(1).err
 endef
 
-$(eval $(call handoff_corner,ss,$(HANDOFF)/achillea_fme.lef $(HANDOFF)/achillea_fme.v $(HANDOFF)/achillea_fme.sdc))
+$(eval $(call handoff_corner,ss,$(addprefix $(HANDOFF)/achillea_fme,.lef _func.sdc _shift.sdc),$(VIEW_SHIFT_SDC)))
 $(eval $(call handoff_corner,tt))
 $(eval $(call handoff_corner,ff))
 
-$(HANDOFF)/achillea_fme.gds: $(LAYOUT)/final.gds
+$(HANDOFF)/achillea_fme.gds: $(VIEW_LAYOUT)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/achillea_fme, .gds .lef .v .sdc \
+# The final stage writes the netlist beside its database. It is the netlist
+# that the equivalence check proves, so the view is a copy of it.
+$(HANDOFF)/achillea_fme.v: $(VIEW_LAYOUT)/final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(VIEW_LAYOUT)/final.v $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/achillea_fme, .gds .lef .v _func.sdc _shift.sdc \
 	_ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
 
 handoff: $(HANDOFF_VIEWS)
 
 .PHONY: handoff
+
+# -----------------------------------------------------------------------------
+# Hand-off read-back timing
+# -----------------------------------------------------------------------------
+
+# The block in a top of its own, timed at one corner a session from the
+# views: once from the abstract and timing model, once from the routed
+# netlist and its SPEF. The Makefile writes the top netlist.
+VIEW_CHECK   ?= $(BUILD)/view_check
+VIEW_CORNERS := ss tt ff
+
+# Corner, result, kind and the views as the script's variables, whose files
+# are the prerequisites
+define view_timing
+$(VIEW_CHECK)/$(2).tsv: $(VIEW_CHECK)/view_top.v scripts/port_timing.tcl flow/views.tcl $(foreach view,$(4),$(lastword $(subst =, ,$(view))))
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(VIEW_THREADS) TOP_NETLIST=$(VIEW_CHECK)/view_top.v \
+		VIEW_CORNER=$(1) VIEW_KIND=$(3) PORT_TIMING=$$@ $(4) \
+		/usr/bin/time -f "view timing: $(3) $(1) took %e s, peak %M kB" \
+		$(PNR) -threads $(VIEW_THREADS) -no_splash -exit -log $(VIEW_CHECK)/$(2).log scripts/port_timing.tcl \
+		> /dev/null 2> $(VIEW_CHECK)/$(2).err \
+		|| { tail -n 20 $(VIEW_CHECK)/$(2).log; cat $(VIEW_CHECK)/$(2).err; exit 1; }
+	@tail -n 1 $(VIEW_CHECK)/$(2).err
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(corner),model_$(corner),model,\
+	VIEW_LEF=$(HANDOFF)/achillea_fme.lef VIEW_LIB=$(HANDOFF)/achillea_fme_$(corner).lib)))
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(corner),layout_$(corner),layout,\
+	VIEW_NETLIST=$(HANDOFF)/achillea_fme.v VIEW_SPEF=$(HANDOFF)/achillea_fme_$(corner).spef)))
+
+# The SS model with one arc changed, which the check must fail on
+$(eval $(call view_timing,ss,bad/model_ss,model,\
+	VIEW_LEF=$(HANDOFF)/achillea_fme.lef VIEW_LIB=$(VIEW_CHECK)/bad/achillea_fme_ss.lib))
+
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model_$(corner).tsv $(VIEW_CHECK)/layout_$(corner).tsv)
