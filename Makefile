@@ -80,4 +80,61 @@ signoff: CLOCK_DEF_STAGE = final
 signoff: gds check-floorplan check-clock check-layout audit scan-shift reset-x equiv
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
 
-.PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit ir-estimate cells ci-flow signoff
+.PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit ir-estimate cells ci-flow signoff \
+	cell-list check-views check-views-bad
+
+# -----------------------------------------------------------------------------
+# Hand-off checks
+# -----------------------------------------------------------------------------
+
+# The approved list, written afresh from the installed Liberty and LEF. A top
+# takes dont_use.txt as its don't-use list, and the instance audit reads
+# approved.txt from the same folder.
+cell-list:
+	mkdir -p $(BUILD)/cells
+	tclsh scripts/approved_cells.tcl $(BUILD)/cells > /dev/null
+	@cat $(BUILD)/cells/summary.txt
+
+$(VIEW_CHECK)/view_top.v: $(HANDOFF)/achillea_fme.v scripts/view_top.tcl
+	tclsh scripts/view_top.tcl $< $@
+
+ABSTRACT_CHECK = klayout -zz -r scripts/check_abstract.py -rd settings=flow/settings.tcl \
+	-rd gds=$(HANDOFF)/achillea_fme.gds -rd models="$(addprefix $(HANDOFF)/achillea_fme_,ss.lib tt.lib ff.lib)"
+
+# The timing model of each corner against the routed netlist and SPEF, both
+# in a top, and the abstract against the GDS, the netlist and the models
+check-views: $(VIEW_TIMING) $(HANDOFF_VIEWS)
+	@tclsh scripts/check_model.tcl $(VIEW_TIMING) > $(VIEW_CHECK)/model.log; model=$$?; \
+	$(ABSTRACT_CHECK) -rd lef=$(HANDOFF)/achillea_fme.lef -rd netlist=$(HANDOFF)/achillea_fme.v \
+		> $(VIEW_CHECK)/abstract.log 2>&1; abstract=$$?; \
+	cat $(VIEW_CHECK)/model.log $(VIEW_CHECK)/abstract.log; \
+	test $$model -eq 0 && test $$abstract -eq 0
+
+$(VIEW_CHECK)/bad/achillea_fme_ss.lib: $(HANDOFF)/achillea_fme_ss.lib tests/cases/model_arc_changed.tcl
+	tclsh tests/cases/model_arc_changed.tcl $< $@
+
+$(VIEW_CHECK)/bad/achillea_fme.lef: $(HANDOFF)/achillea_fme.lef tests/cases/abstract_pin_moved.tcl
+	tclsh tests/cases/abstract_pin_moved.tcl $< $@
+
+$(VIEW_CHECK)/bad/achillea_fme.v: $(HANDOFF)/achillea_fme.v tests/cases/netlist_port_missing.tcl
+	tclsh tests/cases/netlist_port_missing.tcl $< $@
+
+# The checks must fail on a model with one output arc 40 ps late, an abstract
+# with a pin moved off its GDS shape and a netlist without a port
+check-views-bad: $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv \
+		$(VIEW_CHECK)/bad/achillea_fme.lef $(VIEW_CHECK)/bad/achillea_fme.v $(HANDOFF_VIEWS)
+	@if tclsh scripts/check_model.tcl $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv > $(VIEW_CHECK)/bad/model.log; then \
+		cat $(VIEW_CHECK)/bad/model.log; echo "check-views-bad: the changed arc passed"; exit 1; fi
+	@grep -q '^FAIL  ss:queue_out:late .* at res_data\[8\] .*the model reads later$$' $(VIEW_CHECK)/bad/model.log \
+		|| { cat $(VIEW_CHECK)/bad/model.log; echo "check-views-bad: wrong failure for the changed arc"; exit 1; }
+	@if $(ABSTRACT_CHECK) -rd lef=$(VIEW_CHECK)/bad/achillea_fme.lef -rd netlist=$(HANDOFF)/achillea_fme.v \
+		> $(VIEW_CHECK)/bad/pin.log 2>&1; then \
+		cat $(VIEW_CHECK)/bad/pin.log; echo "check-views-bad: the moved pin passed"; exit 1; fi
+	@grep -q '^FAIL  pins:gds .*ref_data\[0\] M6 .* has no GDS pin shape' $(VIEW_CHECK)/bad/pin.log \
+		|| { cat $(VIEW_CHECK)/bad/pin.log; echo "check-views-bad: wrong failure for the moved pin"; exit 1; }
+	@if $(ABSTRACT_CHECK) -rd lef=$(HANDOFF)/achillea_fme.lef -rd netlist=$(VIEW_CHECK)/bad/achillea_fme.v \
+		> $(VIEW_CHECK)/bad/port.log 2>&1; then \
+		cat $(VIEW_CHECK)/bad/port.log; echo "check-views-bad: the missing port passed"; exit 1; fi
+	@grep -q '^FAIL  ports:lef .*not in the netlist: res_ready' $(VIEW_CHECK)/bad/port.log \
+		|| { cat $(VIEW_CHECK)/bad/port.log; echo "check-views-bad: wrong failure for the missing port"; exit 1; }
+	@echo "check-views-bad: the changed arc, the moved pin and the missing port fail as they must"

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] views.tcl]
 
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir  $::env(RESULTS_DIR)
@@ -23,23 +24,9 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 
-set lib_dir $platform_dir/lib/NLDM
 define_corners $corner
-
-foreach flavor {RVT LVT SLVT SRAM} {
-    foreach file [list \
-            asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz \
-            asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz \
-            asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz \
-            asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz \
-            asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib] {
-        read_liberty $lib_dir/$file
-    }
-}
-
-# The macros have a typical view only, which every corner shares
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
-    read_liberty $lib_dir/$macro.lib
+foreach file [corner_liberty_files $platform_dir $tag] {
+    read_liberty $file
 }
 
 # -----------------------------------------------------------------------------
@@ -53,12 +40,9 @@ read_db $results_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# The kit's rules hold one RC model, so every corner's SPEF comes from the
-# same extraction
-set spef_file $handoff_dir/${design_name}_$corner.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $spef_file
-read_spef $spef_file
+# The make rules copy this corner's SPEF into the views before the session,
+# by default the sign-off extraction of the routed layout
+read_spef $handoff_dir/${design_name}_$corner.spef
 
 # -----------------------------------------------------------------------------
 # Timing model
@@ -67,8 +51,8 @@ read_spef $spef_file
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $handoff_dir/${design_name}_$corner.lib
 
-# Port paths at this corner, to compare with the model. These paths carry
-# the derates, while the model's arcs do not, because the top derates them.
+# Port paths at this corner, with the derates. The model's setup and hold
+# arcs carry the derates too, while its delay arcs leave them to the top.
 sta::redirect_file_begin $handoff_dir/${design_name}_$corner.ports.rpt
 report_checks -from [all_inputs] -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -to [all_outputs] -path_delay max -group_path_count 3 -format full_clock_expanded
@@ -76,24 +60,19 @@ report_checks -to [all_outputs] -path_delay min -group_path_count 3 -format full
 sta::redirect_file_end
 
 # -----------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract and constraints
 # -----------------------------------------------------------------------------
 
-# These views do not depend on the corner and are written at the slow one
+# These views do not depend on the corner and are written at the slow one.
+# The netlist view is the final stage's own netlist, which the equivalence
+# check proves, so it is copied rather than written here.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+    write_sdc -digits 3 $handoff_dir/${design_name}_func.sdc
 
-    # Only logic goes into the netlist, as for equivalence and flat timing
-    set physical_masters {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
-                lappend physical_masters $name
-            }
-        }
-    }
-    write_verilog -remove_cells $physical_masters $handoff_dir/$design_name.v
-
-    write_sdc -digits 3 $handoff_dir/$design_name.sdc
+    # Naming a mode turns the functional one into it and drops its
+    # constraints, so the shift file is resolved on the same tree
+    set_mode shift
+    read_sdc $::env(VIEW_SHIFT_SDC)
+    write_sdc -digits 3 $handoff_dir/${design_name}_shift.sdc
 }
