@@ -63,4 +63,4 @@ tree builder's buffers carry the trunk, whose double width and spacing rule
 does not keep it on M6 and M7), and the views of ``make handoff`` were not
 read back.
 
-.. image:: images/final.png
+.. image:: images/final-13.png

@@ -34,14 +34,16 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 11   893873b   sign-off   +7.3      0          -0.76     n/r      0     104,405    56,494   `11-power-grid`_
 12   d9360d2   sign-off   +6.7      0          +5.6      n/r      0     104,405    56,494   `12-first-pass`_
 13   df4c1cb   sign-off   +13.1     0          +11.5     1        0     104,405    56,494   `13-final-layout`_
+14   b4a0811   sign-off   +14.1     0          +11.3     1        0     104,405    56,494   `14-timing-correlation`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
-Runs 08 to 13 ran outside CI, which takes the flow through routing on every
-landing. Runs 09 to 13 are whole sign-off runs. Run 12 passed with
+Runs 08 to 14 ran outside CI, which takes the flow through routing on every
+landing. Runs 09 to 14 are whole sign-off runs. Run 12 passed with
 always-enabled gates at the ungated clock taps, and run 13 signs off the
-layout with buffers there. ``signoff.csv`` holds run 13's main figures; it
-is written by the sign-off command with ``--record``, and its check holds
-later runs to them.
+layout with buffers there. Run 14 times the routed layout as sign-off does
+and repairs hold to a smaller margin. ``signoff.csv`` holds run 14's main
+figures; it is written by the sign-off command with ``--record``, and its
+check holds later runs to them.
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -53,3 +55,4 @@ later runs to them.
 .. _11-power-grid: 11-power-grid.rst
 .. _12-first-pass: 12-first-pass.rst
 .. _13-final-layout: 13-final-layout.rst
+.. _14-timing-correlation: 14-timing-correlation.rst
