@@ -74,13 +74,21 @@ $(BUILD)/cells/approved.txt: scripts/approved_cells.tcl
 
 ci-flow: synth final early check-floorplan check-floorplan-bad check-scan-bad check-layout check-layout-bad audit
 
-# The whole level from the checkout to GDS, the project's own checks on it,
-# then the sign-off command
+# The whole level from the checkout to GDS, the project's own checks on it
+# and on the hand-off views, then the sign-off command
+OWN_CHECKS := gds check-floorplan check-clock check-layout audit scan-shift reset-x equiv \
+	handoff check-views
+
 signoff: CLOCK_DEF_STAGE = final
-signoff: gds check-floorplan check-clock check-layout audit scan-shift reset-x equiv
+signoff: $(OWN_CHECKS)
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
 
-.PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit ir-estimate cells ci-flow signoff \
+# The same with the release bars, under which nothing may stay open
+release: CLOCK_DEF_STAGE = final
+release: $(OWN_CHECKS)
+	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
+
+.PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit ir-estimate cells ci-flow signoff release \
 	cell-list check-views check-views-bad
 
 # -----------------------------------------------------------------------------
