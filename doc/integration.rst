@@ -8,120 +8,203 @@ Placement in the encoder
 ========================
 
 Achillea-FME is one flat hard block of 281.232 x 200.880 um (56,494 um2),
-the outline fixed at RTL freeze (run 10). Its reference and original fill
-ports face west, toward the reference cache, its descriptor and result ports
-face north across the channel to motion search and mode decision, the AHB
-slave faces south, and the clocks and resets enter at the south end of the
-east edge. The scan ports are on the east edge.
+the outline fixed at RTL freeze. Its reference and original fill ports face
+west, toward the reference cache, its descriptor and result ports face north
+across the channel to motion search and mode decision, the AHB slave faces
+south, and the clocks and resets enter at the south end of the east edge.
+The scan ports are on the east edge. Figures in this document come from run
+14 (commit b4a0811) unless another run is named.
+
+Pins
+----
+
+Every signal pin lies on the block edge, on the layer given below. The
+table gives each port group by edge, with the span of its pins along that
+edge from the south-west corner of the block. The supply pins are described
+in section 5.
+
+=========== ============================================= ====== ===== ======================
+Edge        Ports                                         Pins   Layer Span (um)
+=========== ============================================= ====== ===== ======================
+West        ``org_data``, ``org_valid``, ``org_ready``    62     M6    y 24.2 to 33.3
+West        ``ref_data``, ``ref_valid``, ``ref_ready``    122    M6    y 90.3 to 129.7
+North       ``desc_data``, ``desc_valid``, ``desc_ready`` 66     M5    x 236.8 to 243.9
+North       ``res_data``, ``res_valid``, ``res_ready``    66     M5    x 256.1 to 271.6
+South       AHB-Lite inputs and outputs that the slave    69     M5    x 166.4 to 247.9
+            uses
+South       Unread AHB inputs (``ahb_hburst``,            28     M5    x 2.2 to 4.1 and
+            ``ahb_hprot``, ``ahb_htrans[0]``,                          x 278.3 to 279.0
+            ``ahb_hwdata[31:12]``)
+East        ``hclk``, ``clk``, ``hresetn``, ``rst_n``     4      M6    y 12.3 to 14.1
+East        ``scan_in``, ``scan_out``                     144    M6    y 16.3 to 196.4
+East        ``scan_en``, ``scan_mode``                    2      M6    y 77.8 and 135.2
+=========== ============================================= ====== ===== ======================
+
+The unread AHB inputs are left unconnected inside the block, so their pins
+have a shape and a label but no metal behind them.
 
 Clocks and resets
 =================
 
 ``clk`` runs at 1.40 GHz and ``hclk`` at 400 MHz, asynchronous to each
 other. Both run at 10 ns in scan shift. ``clk`` must reach the block at its
-south-east corner, where its tree starts; the block's own insertion delay is
-held to at most 380 ps at the slow corner, to match the encoder's other
-units.
+south-east corner, where its tree starts. The top balances its own clk
+branches to the block's insertion delay, which is given below from the
+routed layout. The mean is sign-off's mean arrival at the registers, and the
+latest is the project's clock check over every register and macro clock pin.
+
+======== ============ ============ ============ ============
+Corner   clk mean     clk latest   clk skew     hclk mean
+======== ============ ============ ============ ============
+SS       334 ps       358 ps       38.4 ps      102 ps
+TT       254 ps       273 ps       33.5 ps      78 ps
+FF       209 ps       227 ps       31.3 ps      64 ps
+======== ============ ============ ============ ============
+
+The specification holds the insertion delay at SS to 380 ps and the skew to
+60 ps. The port budgets of section 4 count from the mean arrival.
 
 ``rst_n`` may assert and release at any time; the block synchronizes both
 edges. ``hresetn`` must be released on an hclk edge, as AHB-Lite requires;
-its assertion may be asynchronous. The minimum lengths are in the interface
-document: 32 clk cycles for ``rst_n`` and 16 hclk cycles for ``hresetn``.
+its assertion may be asynchronous. The minimum lengths, which the top's
+reset controller must hold, are 32 clk cycles for ``rst_n`` and 16 hclk
+cycles for ``hresetn``. No port accepts a transfer while the logic behind
+it is in reset. The interface document gives what each reset does alone.
 
 Port timing
 ===========
 
-Every port is timed against the mean clock arrival at the block's registers,
-with the budgets of the specification: 285 ps for the fill ports, 357 ps for
-the descriptor and result ports and 1.125 ns for the AHB ports, in and out.
-Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF. Every output
-comes from a register, except the ready and valid outputs and ``res_data``,
-which pass one AND gate with the block's synchronized reset.
+Every port is timed against the mean clock arrival at the block's
+registers. The budgets below are the specification's, as input and output
+delays on both sides of the boundary. Drivers are taken as
+``BUFx4_ASAP7_75t_R`` and loads as 4 fF.
+
+============================== ======= ==========
+Ports                          Clock   Budget
+============================== ======= ==========
+Reference and original fill    clk     285 ps
+Descriptor in, result out      clk     357 ps
+AHB-Lite and ``hresetn``       hclk    1.125 ns
+Scan, ``func`` mode            clk     357 ps
+Scan chain 0, ``func`` mode    hclk    1.125 ns
+Scan, ``shift`` mode           both    3 ns
+============================== ======= ==========
+
+In ``shift`` the functional ports keep their budgets of ``func``.
+
+Every output comes from a register, except the ready and valid outputs and
+``res_data``, which pass one AND gate with the block's synchronized reset.
+``rst_n`` is asynchronous; its wire to the synchronizer is held to one clk
+period.
 
 Power
 =====
 
 The block's supply pins are on M9 over the whole block, 26 straps of each
-net at a 10.8 um pitch. Its static drop target is 3% per rail at full load,
-with 3 mW per 256x64 macro and 1.5 mW per other macro; the share of the
-encoder's own grid comes on top and is the integrator's. Sign-off fed each
-net over all of its M9 straps and read 1.68% (11.8 mV) at the workload's
-279 mW (run 12). A top that feeds the block from sparser bumps adds the drop
-in M9 between them.
+net, 1.6 um wide at a 10.8 um pitch. The top joins them from its own grid
+above M9, or by bumps on the straps.
+
+The specification allows a static drop of 3% per rail at full load, with 3
+mW per 256x64 macro and 1.5 mW per other macro. Sign-off fed each net over
+all of its M9 straps and read 1.68% (11.8 mV) at the workload's 278.3 mW.
+Since the drops of the levels add, the top's grid may drop at most 1.32%
+(9.2 mV) from its supply to the block's M9 pins. A top that feeds the block
+from sparser bumps adds the drop in M9 between them.
 
 Views
 =====
 
-The hand-off views are written from the routed database by ``make handoff``
-into ``build/handoff/``. The router writes the timing model and the
-parasitics of each corner in a session of its own, because a session with
-several corners gives every model the slow clock-to-output. The slow
-corner's session also writes the abstract, the netlist and the SDC. The
-views are listed below.
+The hand-off views are written by ``make handoff`` into ``build/handoff/``
+from the routed database. The timing model and the SPEF of each corner are
+written in a session of their own, because a session with several corners
+gives every model the slow clock-to-output. The slow corner's session also
+writes the abstract and the constraints of both modes. The views are
+listed below.
 
-============================  ===================================================
-File                          Content
-============================  ===================================================
-``achillea_fme.gds``          layout, with the kit's cell layouts merged in
-``achillea_fme.lef``          abstract: outline, pins and obstructions
-``achillea_fme.v``            routed netlist without tap, fill and decap cells
-``achillea_fme_ss.lib``       timing model at SS, 0.63 V, 100 C
-``achillea_fme_tt.lib``       timing model at TT, 0.70 V, 25 C
-``achillea_fme_ff.lib``       timing model at FF, 0.77 V, 0 C
-``achillea_fme_CORNER.spef``  parasitics of the routed nets, one file a corner
-``achillea_fme.sdc``          functional constraints, as the router resolved them
-============================  ===================================================
+=============================== =====================================================
+File                            Content
+=============================== =====================================================
+``achillea_fme.gds``            layout, with the kit's cell layouts merged in
+``achillea_fme.lef``            abstract: outline, pins, obstructions on M1 to M9
+``achillea_fme.v``              routed netlist without tap, fill and decap cells
+``achillea_fme_ss.lib``         timing model at SS, 0.63 V, 100 C
+``achillea_fme_tt.lib``         timing model at TT, 0.70 V, 25 C
+``achillea_fme_ff.lib``         timing model at FF, 0.77 V, 0 C
+``achillea_fme_CORNER.spef``    sign-off extraction of the routed layout
+``achillea_fme_func.sdc``       functional constraints, resolved on the routed tree
+``achillea_fme_shift.sdc``      shift constraints, resolved on the routed tree
+=============================== =====================================================
 
-The abstract has every signal port as a pin on M5 or M6 at the block edge
-given in section 1, and ``VDD`` and ``VSS`` as pins on M9. Every metal layer
-from M1 to M9 is an obstruction over the whole outline, so the top routes
-around the block and reaches its pins from outside.
+The netlist is the final stage's own, which the equivalence check proves
+equal to the RTL. The kit's extraction rules hold one RC model, so the
+three SPEF files are the same extraction. Each SDC file ties the port
+budgets to the register that the mean clock arrival rule picked in the
+routed tree.
 
-The timing models read ``constraints/achillea_fme_views.sdc``, which is the
-functional constraints file without the ``BUFx4_ASAP7_75t_R`` driving cell
-on the inputs, because the top counts its own driver. With the functional
-file, the router's SS model came out the same, but OpenROAD's model writer
-added 12 to 14 ps to the clock tree and clock-to-output arcs. From the
-views file, OpenROAD's SS model agrees with the router's within 4 ps on
-those arcs. The arcs carry no OCV derate, so the top applies its own.
+The timing models are written from the functional constraints without the
+driving cell on the inputs, because the top counts its own driver. Their
+setup and hold arcs carry the block's 5% derates, while the delay arcs
+leave them to the top. A top that derates cell and net delays by 5% then
+times the block as flat timing does. The scan ports keep arcs at their
+functional budgets. The unread inputs have no arcs, and ``rst_n`` has a
+setup arc only. The input hold checks lie 120 to 200 ps after the clock edge
+at the port, because the block's clock insertion delay lies inside the
+model.
 
-The models hold the functional mode only, with ``scan_en`` and ``scan_mode``
-at 0, so the scan ports have no arcs. Inputs that the logic does not read
-(``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:12]``)
-have none either, and ``rst_n`` has a setup check only.
+``make check-views`` reads the views back as a top would. It places the
+block in a top of its own with every port on a top port, and times that top
+at each corner, once from the abstract and the model and once from the
+routed netlist and its SPEF. On run 14's views it gave the results below.
 
-Note that the input hold checks of the models are 120 to 200 ps after the
-clock edge at the port, because the block's clock insertion delay lies
-inside the model. Flat timing with the netlist and SPEF shows the same
-paths directly.
+=============================== ========================================= ==============================
+View                            Checked against                           Result
+=============================== ========================================= ==============================
+Models, SS, TT and FF           routed netlist and SPEF in the same top   largest difference 0.6 ps
+                                                                          (``scan_out[24]``, SS); limit
+                                                                          5 ps or 2%
+LEF outline                     frozen die and the GDS outline            281.232 x 200.880 um, equal
+LEF pins                        GDS pin shapes and labels                 565 pins on 615 shapes
+LEF obstructions                outline                                   M1 to M9 cover it
+LEF, netlist and models         each other                                563 bits in 32 ports, same
+                                                                          directions and widths
+=============================== ========================================= ==============================
 
-The kit's extraction rules hold one RC model, so the three SPEF files come
-from the same extraction and differ only in the numbering of coupling nodes.
-The SDC file ties each port budget to the register that the mean clock
-arrival rule picked in the routed tree.
+Each check was also seen to fail on a faulty copy of a view: a model with
+one clock-to-output arc 40 ps late, an abstract with one pin moved and a
+netlist without ``res_ready`` (``make check-views-bad``).
 
-The views were first written from a trial routed database, in which the
-scan chains were not yet stitched, and the checks and figures of this
-section come from that database. ``make handoff`` then wrote them again
-from run 13's layout in 95 s on 2 threads; those views have not been read
-back. Each corner took about 20 s on 2 threads. The
-abstract and the three models were read back and held against the netlist:
-all 563 ports appear with their direction, and a clock-to-output arc
-matches routed timing (``res_data[8]`` reads 531.1 ps in the SS model at the
-4 fF load, against 530.6 ps in the routed design without derates). The
-figures below come from the three models.
+In the check's top each port reaches its block pin through a stub in a top
+SPEF. Without it flat timing loses the resistance of the block's port nets
+and reads up to 5 ps early, so a top's SPEF must carry its nets to the
+block's pins. At FF the worst input hold at the top, counted from the mean
+clock arrival, is 9.9 ps (``desc_data[45]``), or 3.9 ps after the 6 ps that
+flat timing can add.
 
-=====================================  ===========  ===========  ===========
-Model figure (ps)                      SS           TT           FF
-=====================================  ===========  ===========  ===========
-``clk`` clock tree, min to max         271 to 349   205 to 260   168 to 210
-``hclk`` clock tree, min to max        146 to 158   112 to 124   93 to 106
-``clk`` minimum period                 704          502          436
-``res_data`` clock to output, late     508 to 516   372 to 379   299 to 306
-``desc_data`` setup, worst             -2           -38          -51
-``desc_data`` hold, worst              198          166          147
-=====================================  ===========  ===========  ===========
+Approved cells
+==============
 
-The clock-to-output figures are taken at the smallest load of each table.
-No top has yet read the views, and the GDS has not been compared with the
-abstract.
+``make cell-list`` writes the yield-approved list afresh from the installed
+Liberty and LEF by the specification's four rules, and prints the count
+that each rule leaves out: 848 kit cells read, 244 below x1 drive, 33 SLVT
+sequential cells, 52 AO and OA cells with more than six inputs, 40 tap, fill
+and decap cells kept apart, 519 approved logic cells. The top applies
+``build/cells/dont_use.txt`` as its don't-use list in synthesis and in
+every layout repair. The instance audit of the routed block,
+``scripts/audit_cells.tcl``, reads the list from the same folder, so the top
+can run the same script on its own DEF. On run 14 it found no instance off
+the list among 262,994, and 4.42% SLVT among 117,325 counted.
+
+Known limits
+============
+
+The SRAM macros have typical timing views only, which serve every corner
+with a 10% derate, so every figure on a path to or from a macro is an
+estimate. The static drop analysis adds the specified macro powers to the
+macros' own Liberty power, so each register file counts 9.2 mW; if the
+specification meant its figures as totals, the drop is overstated.
+
+The following were not checked. No top router has reached the pins, and no
+top grid has joined the M9 straps. The abstract's obstructions cover the
+pins as well. The shift constraints were not timed at a top, no top clock
+tree was built, and the models' slew and capacitance limits were not
+compared with the layout's.
