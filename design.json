@@ -65,6 +65,7 @@
       "tb/fme_stream_source.sv",
       "tb/fme_ahb_master.sv",
       "tb/fme_ahb_checker.sv",
+      "tb/fme_bench_trace.sv",
       "tb/achillea_fme_tb.sv"
     ],
     "inc": [],
