@@ -10,8 +10,9 @@ Scope
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second set of cases (R18 to R23) came
 from a later reading of the plan and the requirements. Changes made to the
-architecture while the RTL was written are listed as R24 onwards and were
-reviewed against the same cases. Each row gives the failing case, its
+architecture while the RTL was written are listed as R24 and R25, and a
+reading of the routed design gave R26 and R27; all were reviewed against the
+same cases. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument.
 
@@ -189,3 +190,21 @@ The table below lists every finding.
      - Rounds of A0, A1, B0, B1, C0, C1; blocks enter only at a round's start;
        the cost unit keeps each context's best and takes stage jobs in order.
      - ``workload``, ``sizes``
+   * - R26
+     - The requirements bound the stage turnaround (the next window read at
+       most 4 cycles after the last cost), but the plan gives no figure and
+       no test measures it.
+     - minor
+     - Specified (Schedule, Stage turnaround) with the cycles that the other
+       block's work takes left out; no RTL change was needed.
+     - turnaround checker in every bench run (``make bench-checks``), 4
+       cycles in ``workload``
+   * - R27
+     - The flow's routed timing read hold at FF 3.4 ps above sign-off and
+       did not time ``shift``, so the 15 ps hold margin rested on a gap that
+       no run measured.
+     - minor
+     - The routed layout is extracted and timed as sign-off does it, one mode
+       and corner a session; the hold margin of the routed repair is 8 ps
+       (2 ps between timers and 6 ps for flat timing at a top).
+     - run 14: flow and sign-off equal in every mode and corner

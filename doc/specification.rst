@@ -355,6 +355,25 @@ stage winner is chosen, so a tile costs at most about the sum of the stage
 maxima (344 cycles). The sizes run measures 323 cycles an 8x8 tile over
 mixed sizes up to 32x32 (commit 3c70b9b).
 
+Stage turnaround
+----------------
+
+Between the stages of one block, the next stage's first window read issues
+at most 4 cycles after that stage's last cost is written into the running
+minimum. The path runs from the minimum's done flag through the winner
+register, the context's stage flag and the chunk planner to the next-chunk
+register and the read issue. Cycles in which the window or an H-to-V
+half serves the other block do not count, which covers three cases: a read
+of the other block issues, the other block's chunk waits in the next-chunk
+register, or the first tile of the next stage waits for a half that the
+other block's tile task still owns. The bench's turnaround checker measures
+every stage change of every block in every run and fails above 4 cycles. In
+the workload run 96 changes take 1 cycle and 32 take 4 (``FIGURE
+turnaround_cycles 4``). Counted with only the other block's issued reads
+left out, the largest gap in the ``large`` run is 541 cycles, of which 504
+wait behind the other block's queued chunk and 35 for a half that the other
+block holds.
+
 Memories
 ========
 
