@@ -35,6 +35,7 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 12   d9360d2   sign-off   +6.7      0          +5.6      n/r      0     104,405    56,494   `12-first-pass`_
 13   df4c1cb   sign-off   +13.1     0          +11.5     1        0     104,405    56,494   `13-final-layout`_
 14   b4a0811   sign-off   +14.1     0          +11.3     1        0     104,405    56,494   `14-timing-correlation`_
+15   dfcc57a   mutants    --        --         --        --       --    104,405    --       `15-mutant-survivors`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 Runs 08 to 14 ran outside CI, which takes the flow through routing on every
@@ -56,3 +57,4 @@ check holds later runs to them.
 .. _12-first-pass: 12-first-pass.rst
 .. _13-final-layout: 13-final-layout.rst
 .. _14-timing-correlation: 14-timing-correlation.rst
+.. _15-mutant-survivors: 15-mutant-survivors.rst
