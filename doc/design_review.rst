@@ -10,9 +10,8 @@ Scope
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second set of cases (R18 to R23) came
 from a later reading of the plan and the requirements. Changes made to the
-architecture while the RTL was written are listed as R24 and R25, and a
-reading of the routed design gave R26 and R27; all were reviewed against the
-same cases. Each row gives the failing case, its
+architecture while the RTL was written are listed as R24 and R25. A reading
+of the requirements gave R26, and one of the routed design R27. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument.
 
@@ -92,12 +91,12 @@ The table below lists every finding.
      - serious
      - LVT buffers and gates, gates and tap buffers among their registers,
        SRAM clocks joined after the tree; budget rebalanced in R22.
-     - clock check on the routed layout (runs 09 to 13)
+     - clock check on the routed layout (runs 09 to 14)
    * - R10
      - Unit estimates and cell area were low.
      - minor
      - Estimates corrected; the outline is set at RTL freeze.
-     - first synthesis (runs/)
+     - first synthesis (run 01)
    * - R11
      - At ``LANES`` = 2 the H-to-V buffer cannot hold two stage B tasks.
      - minor
@@ -124,12 +123,12 @@ The table below lists every finding.
      - Hold at the SRAM inputs has no HB cells to repair it.
      - minor
      - The slowest listed buffer repairs hold; area allowed for.
-     - hold at FF after routing (runs 09 to 13)
+     - hold at FF after routing (runs 09 to 14)
    * - R16
      - 64 chains of 300 flops leave too little margin.
      - minor
      - The chain count is set from the first synthesis for at most 285 flops.
-     - chain check and shift simulation (at most 264 flops, run 13)
+     - chain check and shift simulation (at most 264 flops, run 14)
    * - R17
      - Blocks above 8x8 overflow the decoupling.
      - minor
@@ -167,13 +166,13 @@ The table below lists every finding.
      - The clock insertion budget adds up to 395 ps against 380 ps.
      - minor
      - Rebudgeted to 30, 150, 60 and 115 ps, 355 ps in all.
-     - clock check of run 13 (``make check-clock``)
+     - clock check of run 14 (``make check-clock``)
    * - R23
      - Choosing ``LANES`` by closeness to 85,000 cells can pick three lanes,
        which cannot meet 360 cycles.
      - serious
      - ``LANES`` stays 4 unless synthesis exceeds about 110,000 cells.
-     - first synthesis (runs/)
+     - first synthesis (run 01)
    * - R24
      - The plan's stage A shares vertical outputs between up to four
        candidates, which needs four SATD engines fed in an irregular order.

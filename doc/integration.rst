@@ -20,8 +20,8 @@ Pins
 
 Every signal pin lies on the block edge, on the layer given below. The
 table gives each port group by edge, with the span of its pins along that
-edge from the south-west corner of the block. The supply pins are described
-in section 5.
+edge from the south-west corner of the block, as the abstract of run 14
+gives them. The supply pins are described under Power.
 
 =========== ============================================= ====== ===== ======================
 Edge        Ports                                         Pins   Layer Span (um)
@@ -51,7 +51,9 @@ other. Both run at 10 ns in scan shift. ``clk`` must reach the block at its
 south-east corner, where its tree starts. The top balances its own clk
 branches to the block's insertion delay, which is given below from the
 routed layout. The mean is sign-off's mean arrival at the registers, and the
-latest is the project's clock check over every register and macro clock pin.
+latest is the project's clock check over every register and macro clock pin,
+both on run 14's layout (sign-off's clocks check gives the means at every
+corner).
 
 ======== ============ ============ ============ ============
 Corner   clk mean     clk latest   clk skew     hclk mean
@@ -62,10 +64,10 @@ FF       209 ps       227 ps       31.3 ps      64 ps
 ======== ============ ============ ============ ============
 
 The specification holds the insertion delay at SS to 380 ps and the skew to
-60 ps. The port budgets of section 4 count from the mean arrival.
+60 ps. The port budgets (Port timing) count from the mean arrival.
 
-``rst_n`` may assert and release at any time; the block synchronizes both
-edges. ``hresetn`` must be released on an hclk edge, as AHB-Lite requires;
+``rst_n`` may assert and release at any time, because the block
+synchronizes both edges. ``hresetn`` must be released on an hclk edge, as AHB-Lite requires;
 its assertion may be asynchronous. The minimum lengths, which the top's
 reset controller must hold, are 32 clk cycles for ``rst_n`` and 16 hclk
 cycles for ``hresetn``. No port accepts a transfer while the logic behind
@@ -94,7 +96,7 @@ In ``shift`` the functional ports keep their budgets of ``func``.
 
 Every output comes from a register, except the ready and valid outputs and
 ``res_data``, which pass one AND gate with the block's synchronized reset.
-``rst_n`` is asynchronous; its wire to the synchronizer is held to one clk
+``rst_n`` is asynchronous. Its wire to the synchronizer is held to one clk
 period.
 
 Power
@@ -135,7 +137,7 @@ File                            Content
 ``achillea_fme_shift.sdc``      shift constraints, resolved on the routed tree
 =============================== =====================================================
 
-The netlist is the final stage's own, which the equivalence check proves
+The netlist is the final stage's netlist, which the equivalence check proves
 equal to the RTL. The kit's extraction rules hold one RC model, so the
 three SPEF files are the same extraction. Each SDC file ties the port
 budgets to the register that the mean clock arrival rule picked in the
@@ -147,9 +149,10 @@ setup and hold arcs carry the block's 5% derates, while the delay arcs
 leave them to the top. A top that derates cell and net delays by 5% then
 times the block as flat timing does. The scan ports keep arcs at their
 functional budgets. The unread inputs have no arcs, and ``rst_n`` has a
-setup arc only. The input hold checks lie 120 to 200 ps after the clock edge
-at the port, because the block's clock insertion delay lies inside the
-model.
+setup arc only. The input hold requirements of the fill and queue ports
+lie 155 to 202 ps after the clock edge at the port over the three corners
+(``make check-views`` on run 14), because the block's clock insertion delay
+lies inside the model.
 
 ``make check-views`` reads the views back as a top would. It places the
 block in a top of its own with every port on a top port, and times that top
@@ -163,7 +166,8 @@ Models, SS, TT and FF           routed netlist and SPEF in the same top   larges
                                                                           (``scan_out[24]``, SS); limit
                                                                           5 ps or 2%
 LEF outline                     frozen die and the GDS outline            281.232 x 200.880 um, equal
-LEF pins                        GDS pin shapes and labels                 565 pins on 615 shapes
+LEF pins                        GDS pin shapes and labels                 565 pins (563 signal bits,
+                                                                          ``VDD``, ``VSS``) on 615 shapes
 LEF obstructions                outline                                   M1 to M9 cover it
 LEF, netlist and models         each other                                563 bits in 32 ports, same
                                                                           directions and widths
@@ -177,8 +181,8 @@ In the check's top each port reaches its block pin through a stub in a top
 SPEF. Without it flat timing loses the resistance of the block's port nets
 and reads up to 5 ps early, so a top's SPEF must carry its nets to the
 block's pins. At FF the worst input hold at the top, counted from the mean
-clock arrival, is 9.9 ps (``desc_data[45]``), or 3.9 ps after the 6 ps that
-flat timing can add.
+clock arrival, is 9.9 ps (``desc_data[45]``, ``make check-views`` on run
+14), or 3.9 ps after the 6 ps that flat timing can add.
 
 Approved cells
 ==============
@@ -187,7 +191,7 @@ Approved cells
 Liberty and LEF by the specification's four rules, and prints the count
 that each rule leaves out: 848 kit cells read, 244 below x1 drive, 33 SLVT
 sequential cells, 52 AO and OA cells with more than six inputs, 40 tap, fill
-and decap cells kept apart, 519 approved logic cells. The top applies
+leaving 519 approved cells, of which 40 are tap, fill and decap cells. The top applies
 ``build/cells/dont_use.txt`` as its don't-use list in synthesis and in
 every layout repair. The instance audit of the routed block,
 ``scripts/audit_cells.tcl``, reads the list from the same folder, so the top
@@ -200,11 +204,11 @@ Known limits
 The SRAM macros have typical timing views only, which serve every corner
 with a 10% derate, so every figure on a path to or from a macro is an
 estimate. The static drop analysis adds the specified macro powers to the
-macros' own Liberty power, so each register file counts 9.2 mW; if the
+macros' Liberty power, so each register file counts 9.2 mW. If the
 specification meant its figures as totals, the drop is overstated.
 
-The following were not checked. No top router has reached the pins, and no
-top grid has joined the M9 straps. The abstract's obstructions cover the
-pins as well. The shift constraints were not timed at a top, no top clock
+The abstract's obstructions also cover the pins, which a top router must
+allow for. The following were not checked. No top router has reached the
+pins, and no top grid has joined the M9 straps. The shift constraints were not timed at a top, no top clock
 tree was built, and the models' slew and capacitance limits were not
 compared with the layout's.

@@ -52,7 +52,7 @@ Port                Dir   Width Clock Function
 =================== ===== ===== ===== =======================================================
 
 ``N`` is the scan chain count, 72, set from the flop count of synthesis
-(18,843 flops) so that no chain holds more than 285. Chain 0 holds the hclk
+(18,842 flops in the frozen netlist) so that no chain holds more than 285. Chain 0 holds the hclk
 flops and the other 71 chains the clk flops.
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output

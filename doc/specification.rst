@@ -348,12 +348,12 @@ the first context waits for its stage A winner, which comes about 175 cycles
 after its horizontal job starts, while the other context's stage A fills 60
 of them. The round of two 8x8 blocks then takes about 655 cycles, or 328 a
 block, against the 360 required. The workload run of the testbench measures
-323 cycles a block (commit 3c70b9b).
+323 cycles a block (run 14).
 
 A block of more than one tile runs each stage over all its tiles before the
 stage winner is chosen, so a tile costs at most about the sum of the stage
 maxima (344 cycles). The sizes run measures 323 cycles an 8x8 tile over
-mixed sizes up to 32x32 (commit 3c70b9b).
+mixed sizes up to 32x32 (run 14).
 
 Stage turnaround
 ----------------
@@ -367,9 +367,9 @@ half serves the other block do not count, which covers three cases: a read
 of the other block issues, the other block's chunk waits in the next-chunk
 register, or the first tile of the next stage waits for a half that the
 other block's tile task still owns. The bench's turnaround checker measures
-every stage change of every block in every run and fails above 4 cycles. In
-the workload run 96 changes take 1 cycle and 32 take 4 (``FIGURE
-turnaround_cycles 4``). Counted with only the other block's issued reads
+each stage change in all bench runs and fails above 4 cycles. In the
+workload run on commit 03e4eda, 96 changes take 1 cycle and 32 take 4
+(``FIGURE turnaround_cycles 4``). Counted with only the other block's issued reads
 left out, the largest gap in the ``large`` run is 541 cycles, of which 504
 wait behind the other block's queued chunk and 35 for a half that the other
 block holds.
@@ -416,9 +416,10 @@ bits cross through two-flop synchronizers. No other signal crosses.
 ``rst_n`` is synchronized, assertion and release alike, by two clk flops, and
 only the synchronizer's output resets the clk logic and gates the ports. A
 reset that asserts between clock edges therefore reaches every flop, SRAM
-enable and port on the same edge. ``hresetn`` is combined with a two-flop copy
-of itself, so that its assertion takes effect on an hclk edge while its
-release, which AHB-Lite makes synchronous, takes effect at once. The hclk
+enable and port on the same edge. ``hresetn`` passes two synchronizer flops
+and a third that holds the assertion, so that its assertion takes effect on
+an hclk edge while its release, which AHB-Lite makes synchronous, takes
+effect at once. The hclk
 logic then accepts an address phase in the first cycle after the release.
 
 All other flops take their domain's reset synchronously, so that every flop
@@ -427,14 +428,15 @@ every clock gate is forced open, so gated registers see reset edges however
 their enables power up. ``scan_mode`` holds both internal resets inactive and
 the SRAM enables off.
 
-The minimum lengths of doc/interface.rst follow from these paths. ``rst_n``
-needs two edges in the synchronizer, at least four edges of internal reset
-with the gates open, and the hclk side's two-flop view of it (three hclk
-cycles, 7.5 ns, or 11 clk cycles), which gives 17 clk cycles; 32 are
-required. ``hresetn`` needs two hclk edges to assert, and the clk side must
-finish an access it has started (at most 12 clk cycles, 8.6 ns), see the
-request fall (three clk cycles) and drop its acknowledge, which the hclk side
-sees two hclk edges later. That is at most 9 hclk cycles; 16 are required.
+The minimum lengths of the interface document follow from these paths.
+``rst_n`` needs two edges in the synchronizer, at least four edges of
+internal reset with the gates open, and the hclk side's two-flop view of it
+(three hclk cycles, 7.5 ns, or 11 clk cycles), which gives 17 clk cycles
+against the 32 required. ``hresetn`` needs three hclk edges to assert, and
+the clk side must finish an access it has started (at most 12 clk cycles,
+8.6 ns), see the request fall (three clk cycles) and drop its acknowledge,
+which the hclk side sees two hclk edges later. That is at most 10 hclk
+cycles against the 16 required.
 
 Test
 ====
@@ -443,8 +445,8 @@ Every flop except those of the two reset synchronizers is a mux-scan flop.
 ASAP7's scan flop ``SDFHx*`` has only an inverted output, so chains invert
 at every stage and the shift simulation allows for it. Chains are split by
 clock domain, hold at most 300 flops each, and are stitched by location after
-placement. No chain ends on a synchronizer's first stage. The chain count is
-set from the first synthesis so that no chain holds more than 285 flops.
+placement. No chain ends on a synchronizer's first stage. The chain count was
+set from the netlist of run 05 so that no chain holds more than 285 flops.
 
 Chain 0 holds the 97 ``hclk`` flops. Chains 1 to 71 share the 18,740 ``clk``
 flops, 263 or 264 each. Each ``clk`` chain takes a band of rows with an equal
@@ -463,7 +465,7 @@ Floorplan
 The outline is a rectangle of 1.4:1 whose core holds the macros and the scan
 netlist's cells at 63% utilization. The cell area that counts is that of the
 synthesized standard cells with every flop at the size of its scan twin,
-which replaces it in layout (16,350 um2 for the frozen netlist).
+which replaces it in layout (16,350 um2 for the frozen netlist of run 10).
 Taps, fill, clock tree, port buffers and repair cells are not counted. The
 macros take 18,298 um2 (22 x 702.24, 4 x 361.15 and 6 x 234.08). The core
 height is rounded to the 2.16 um row and track period and the width to
@@ -530,7 +532,7 @@ the registers'. ``hclk`` has a small tree in the east.
 
 The insertion budget at the slow corner is 30 ps at the root, 150 ps on the
 trunk, 60 ps in the gate and 115 ps in the leaves, 355 ps in all against the
-380 ps limit, with skew held to 60 ps. The trunk is not yet hand-built: the
+380 ps limit, with skew held to 60 ps. The trunk is not hand-built. The
 tree builder's buffers carry it, and the trunk rule gives double width and
 spacing but does not keep it on M6 and M7.
 
@@ -561,7 +563,7 @@ Running minimum      the registered 22-bit cost against the registered minimum,
                      compare and select only
 Stage turnaround     the winner feeds the next stage's first window read
                      through registers in the sequencer
-Clock diagonal       the trunk above, balanced into the west columns
+Clock diagonal       the tree builder's trunk, balanced into the west columns
 Ports                fill registers at the west edge, queue registers at the
                      north-east
 ==================== ==========================================================
@@ -584,8 +586,8 @@ Size and sign-off
 =================
 
 The design is one flat level. The plan estimated about 85,000 cells. The
-frozen netlist has 104,405 synthesized standard cells at ``LANES`` = 4 (run
-13). The first synthesis gave 94,252 (run 01). The extra horizontal filter
+frozen netlist has 104,405 synthesized standard cells at ``LANES`` = 4 (runs
+10 to 14). The first synthesis gave 94,252 (run 01). The extra horizontal filter
 stage of run 03 and the vertical products split over two stages in run 05,
 both made to meet the clock at placement, took it to 104,747, and the
 reset synchronizer change of run 10 to 104,405. Nothing was added or removed

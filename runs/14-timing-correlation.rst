@@ -2,7 +2,7 @@
 Run 14: routed timing as sign-off reads it
 ==========================================
 
-On run 13 the flow's final timing report and sign-off disagreed by 3 to 5 ps,
+On run 13 the flow's final timing report and sign-off disagreed by 3 to 6 ps,
 and the flow did not report the ``shift`` mode at all. Hold at FF read 14.9
 ps in the flow and 11.5 ps in sign-off, and the 15 ps hold margin of the
 routed repair was set to cover that gap. Run 14 is the flow of commit
@@ -19,16 +19,18 @@ the table below is a single source of difference.
 Difference                                          Seen on run 13
 =================================================== ===========================================
 The router's extraction against OpenRCX             15% more wire capacitance per net (median),
-                                                    2% less resistance; hold at FF 14.9 ps with
-                                                    the router's SPEF, 11.6 ps with sign-off's
+                                                    2% less resistance; in the router's timer,
+                                                    hold at FF 14.9 ps with the router's SPEF
+                                                    and 11.6 ps with sign-off's (sign-off 11.5)
 The sign-off SDC helper in the router's timer       the port budgets took a register 10 ps
                                                     before the mean clock arrival, so
                                                     ``res_ready`` hold read 33.8 ps against 46.0
                                                     and ``ref_valid`` setup 11.0 against 13.1
 Both corners in one session                         one mean clock arrival served SS and FF
 The clock gates' conditional falling arc            in ``shift``, with SE held at 1, the gated
-                                                    registers went untimed (hold at SS 37.9 ps
-                                                    in the flow, 22.8 in sign-off, run 14)
+                                                    registers went untimed (seen on run 14's
+                                                    layout: hold at SS 37.9 ps in the flow,
+                                                    22.8 in sign-off)
 =================================================== ===========================================
 
 OpenRCX run on the routed DEF with the kit's via resistances gives a SPEF
@@ -77,13 +79,16 @@ counted in the routed DEF (BUFx2 of the SRAM flavour, 0.073 um2 each).
 ============================== ============ ============
 Hold buffers                   Run 13       Run 14
 ============================== ============ ============
-After the clock tree           2,834        2,834
-Routed repair                  3,585        1,837
+Inserted after the clock tree  2,834        2,834
+Inserted by the routed repair  3,585        1,837
 Chains at endpoints            4            4
 In the routed layout           6,405        4,666
-Area                           467 um2      340 um2
+Area in the routed layout      467 um2      340 um2
 Standard-cell area, placed     17,547 um2   17,420 um2
 ============================== ============ ============
+
+The routed layout holds fewer buffers than were inserted, because later
+repair in the same stages removed or replaced some of them.
 
 Lines from the sign-off report::
 
@@ -97,7 +102,9 @@ from. The other figures of sign-off moved little: workload power 278.3 mW,
 static drop 1.68% (11.8 mV), clk mean arrival 334 ps at SS, skew 38.4 ps,
 port skew 24.1 ps, wire length 820,218 um, router and DRC violations 0.
 
-The project's own checks passed on the same layout: clock skew 38.4 ps and
+Not checked here: the clock trunk is still the tree builder's, and the
+``shift`` mode is new to the flow's report, so no earlier run can be
+compared with it. The project's checks passed on the same layout: clock skew 38.4 ps and
 insertion 357.8 ps at SS, the instance audit (0 off the list among 262,994,
 SLVT 4.42% of 117,325), the chain check, the shift through all 72 chains,
 the four-state reset simulation, the equivalence of the routed netlist with

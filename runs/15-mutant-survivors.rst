@@ -12,8 +12,9 @@ mutant check, whose table therefore stays as it was.
 
 Equivalence jobs compared the original RTL, written as a reference by
 synthesis, with a synthesized netlist of the mutated RTL, or the other way
-round, with the macros compared at their pins, both clocks named and the
-clock control rule off. Only an EQUIVALENT verdict counts as a proof.
+round, with the macros compared at their pins and both clocks named. Only an
+equivalent verdict counts as a proof. The verdict lines of every job are in
+the tools' log excerpts (``tools/logs/mutant_proofs.log``).
 
 Survivors
 =========
@@ -27,17 +28,17 @@ Mutant Change                                           Outcome
        (``fme_window.sv``)                              bench run fails with ``clock gate ...
                                                         g_lane[0]...u_gate_check open with no
                                                         block in flight``. No port changes.
-6      bit 3 of ``delta_sec_y`` inverted in the sign    Equivalent: proved twice, mode replace,
-       test of ``index_sec_y`` (``fme_rate.sv``)        34 s each (see below)
+6      bit 3 of ``delta_sec_y`` inverted in the sign    Equivalent: proved twice, from any
+       test of ``index_sec_y`` (``fme_rate.sv``)        power-up state, 34 s each
 102    bit 5 of the reset value of the vertical tag     Survives. Three proofs at the top ended
        (``fme_seq_vertical.sv``)                        without an answer (808, 1213 and 1238 s).
                                                         The tag is read only while ``v_valid``
                                                         is set, which reset clears, and the
                                                         specification gives it no reset value.
 104    ``next_last_tile`` loaded on every cycle, not    Equivalent: proved at the ``fme_seq``
-       only when a chunk is ready                       boundary with every input free, mode
-       (``fme_seq_horizontal.sv``)                      reset, 10 s. At the top no answer after
-                                                        750 s.
+       only when a chunk is ready                       boundary with every input free, from a
+       (``fme_seq_horizontal.sv``)                      reset of four clk cycles, 10 s. At the
+                                                        top no answer after 750 s.
 107    the tail of ``flight_buffer`` written on every   Survives. Not equivalent at the
        cycle (``fme_seq_context.sv``)                   ``fme_seq`` boundary: with the cost
                                                         unit's winner input free,
@@ -50,9 +51,10 @@ Mutant Change                                           Outcome
 
 Mutant 0 holds the window's read stage valid after its last read. Stale
 tags then reach the lanes with their enables set, and the lane clock gates
-stay open at rest. The specification closes every lane and SATD gate when
-no block is in flight, and the gate checker, bound into each kit gate cell,
-checks exactly that from eight cycles after the engine comes to rest. It
+stay open at rest. The units document enables each lane and SATD gate only
+while one of its commands or pipeline stages is valid, so every gate is
+closed at rest, and the gate checker, bound into each kit gate cell,
+checks this from eight cycles after the engine comes to rest. It
 also counts the gates (six) so that a missing bind fails. It passes on the
 unchanged design and on mutants 6, 102, 104 and 107. An equivalence job
 found the difference at ``g_lane[1].u_lane.u_buffer.u_macro.wen_in`` in
@@ -61,22 +63,13 @@ frame 15 from a power-up state, which no port shows after reset.
 Mutant 6 inverts bit 3 of the difference in its sign test. A signed
 compare with zero reads the sign bit alone, so the mutant cannot change the
 result, and the jobs confirm it. They were the original RTL against the
-synthesized mutant and the mutated RTL against its own netlist::
-
-    j6a  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-         replace, with registers free (not paired one to one), assuming the golden powers
-         up in whatever state serves; control_rule: off ...; boxes, compared at their pins
-         alone: 32                                                      33.9 s, 1.8 GB
-    j6b  Verdict: EQUIVALENT (exit 0): ... mode replace ...           34.6 s, 1.9 GB
+synthesized mutant (34 s) and the mutated RTL against its own netlist (35 s),
+both proved from any power-up state.
 
 Mutant 104 loads the next chunk's last-tile flag on every cycle instead of
 when a chunk is ready. The proof was made on the sequencer alone, with all
-its inputs free, so it holds at the top as well::
-
-    j104s  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-           mode reset, with registers free (not paired one to one), assuming the run
-           starts from a reset, 4 ticks of clk: rst=1 ...                 9.7 s
-    j104a  Verdict: INCONCLUSIVE (exit 2): no-proof ... (top level)       749.9 s
+its inputs free, so it holds at the top as well (10 s). The same pair at
+the top gave no answer after 750 s.
 
 Mutants 102 and 107 stay listed as survivors: neither a killing test nor a
 proof was found. For 107 a test would need a fourth block in flight, which
@@ -89,9 +82,11 @@ Sign-off's check
 
 ``signoff run --only mutants -j 4`` on the RTL of commit dfcc57a, whose
 assertions hold from the first reset on, drew the same mutants and gave the
-same table (mutant 0 now stands at ``fme_window.sv:275``): 28 of 30 caught in the whole draw (93.3%, mutants 7 and 30
-proved equivalent by sign-off), and 17 of 20 in the control draw (85%), both
-above their bars. The run took 7.5 minutes.
+same table, with mutant 0 now at ``fme_window.sv:275``. The whole draw
+scored 28 of 30 (93.3%), which counts mutants 7 and 30 that sign-off proved
+equivalent, with 0 and 6 surviving. The control draw scored 17 of 20 (85%),
+with 102, 104 and 107 surviving. Both are above their bars. The run took
+7.5 minutes.
 
 Not done
 ========

@@ -8,10 +8,10 @@ Run table
 =========
 
 Every run that decided something is listed below, with its record. Up to
-run 08 the slacks are at the SS corner on ``clk`` with ideal clocks, 5%
-derates and the specified uncertainties, from the flow's own report at
-placement, and hold is the worst hold slack there. From run 09 on they are
-sign-off's on the routed layout: setup WNS and TNS at SS in ``func``, and
+run 07 the slacks are at the SS corner on ``clk`` with ideal clocks, 5%
+derates and the specified uncertainties, from the flow's report at
+placement (run 08 after the clock tree), and hold is the worst hold slack
+there. From run 09 on they are sign-off's on the routed layout: setup WNS and TNS at SS in ``func``, and
 hold the worst over SS and FF in both modes. Overflow is that of the global
 route, in gcell edges from run 09 on and in tracks before, and DRC is the
 router's violation count. Cells are the synthesized standard cells, and the
