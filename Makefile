@@ -88,8 +88,58 @@ release: CLOCK_DEF_STAGE = final
 release: $(OWN_CHECKS)
 	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
 
+# -----------------------------------------------------------------------------
+# Reports of the routed layout
+# -----------------------------------------------------------------------------
+
+# Worst paths by group at SS and FF, clk insertion by region at SS and the clk
+# tree picture, from the routed DEF and its sign-off extraction (one RC model
+# serves every corner)
+REPORT_DEF  ?= $(BUILD)/layout/final.def
+REPORT_SPEF ?= $(BUILD)/layout/final_rcx.spef
+REPORT_DIR  ?= $(BUILD)/reports
+
+path-report: $(REPORT_DEF) $(REPORT_SPEF)
+	mkdir -p $(REPORT_DIR)
+	for corner in SS FF; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DEF=$(REPORT_DEF) PATHS_SPEF=$(REPORT_SPEF) \
+			PATHS_CORNER=$$corner PATHS_DIR=$(REPORT_DIR) \
+			openroad -no_splash -threads 4 -exit scripts/path_report.tcl > $(REPORT_DIR)/paths_$$corner.log 2>&1 \
+			|| { tail -n 20 $(REPORT_DIR)/paths_$$corner.log; exit 1; }; \
+	done
+
+clock-regions: $(REPORT_DEF) $(REPORT_SPEF)
+	mkdir -p $(REPORT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) REGIONS_DEF=$(REPORT_DEF) REGIONS_SPEF=$(REPORT_SPEF) \
+		REGIONS_DIR=$(REPORT_DIR) openroad -no_splash -threads 4 -exit scripts/clock_regions.tcl \
+		> $(REPORT_DIR)/clock_regions.log 2>&1 || { tail -n 20 $(REPORT_DIR)/clock_regions.log; exit 1; }
+	@sed -n '/^By unit/,$$p' $(REPORT_DIR)/clock_regions_SS.txt
+
+# The SPEF guard must stop a report whose SPEF lacks one loaded net
+path-report-bad: $(REPORT_DEF) $(REPORT_SPEF)
+	mkdir -p $(REPORT_DIR)/bad
+	tclsh tests/cases/spef_net_removed.tcl $(REPORT_SPEF) $(REPORT_DIR)/bad/net_removed.spef > $(REPORT_DIR)/bad/net_removed.txt
+	@if PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DEF=$(REPORT_DEF) PATHS_SPEF=$(REPORT_DIR)/bad/net_removed.spef \
+		PATHS_CORNER=SS PATHS_DIR=$(REPORT_DIR)/bad openroad -no_splash -threads 4 -exit scripts/path_report.tcl \
+		> $(REPORT_DIR)/bad/paths.log 2>&1; then \
+		tail -n 20 $(REPORT_DIR)/bad/paths.log; echo "path-report-bad: the SPEF without a net passed"; exit 1; fi
+	@driver=$$(sed -n 's/^spef_net_removed: .*, driven by //p' $(REPORT_DIR)/bad/net_removed.txt); \
+		grep -qxF "path_report: the SPEF leaves loaded nets unannotated: $$driver" $(REPORT_DIR)/bad/paths.log \
+		|| { tail -n 20 $(REPORT_DIR)/bad/paths.log; echo "path-report-bad: wrong failure"; exit 1; }
+	@rm -f $(REPORT_DIR)/bad/net_removed.spef
+	@echo "path-report-bad: the SPEF without a net fails as it must"
+
+# The viewer ends with status 0 after most faults, so the picture is checked
+clock-picture: $(REPORT_DEF)
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/clock_tree.png
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(REPORT_DEF) PICTURE_FILE=$(REPORT_DIR)/clock_tree.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -gui -exit scripts/clock_picture.tcl \
+		> $(REPORT_DIR)/clock_picture.log 2>&1
+	@test -s $(REPORT_DIR)/clock_tree.png || { cat $(REPORT_DIR)/clock_picture.log; echo "clock-picture: no picture written"; exit 1; }
+
 .PHONY: all test mutants early check-floorplan check-layout check-layout-bad audit ir-estimate cells ci-flow signoff release \
-	cell-list check-views check-views-bad
+	cell-list check-views check-views-bad path-report path-report-bad clock-regions clock-picture
 
 # -----------------------------------------------------------------------------
 # Hand-off checks

@@ -38,6 +38,9 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 15   dfcc57a   mutants    --        --         --        --       --    104,405    --       `15-mutant-survivors`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
+The worst paths and the clk tree of run 14's layout are recorded in
+`14-worst-paths`_.
+
 Runs 08 to 14 ran outside CI, which takes the flow through routing on every
 landing. Runs 09 to 14 are whole sign-off runs. Run 12 passed with
 always-enabled gates at the ungated clock taps, and run 13 signs off the
@@ -57,4 +60,5 @@ check holds later runs to them.
 .. _12-first-pass: 12-first-pass.rst
 .. _13-final-layout: 13-final-layout.rst
 .. _14-timing-correlation: 14-timing-correlation.rst
+.. _14-worst-paths: 14-worst-paths.rst
 .. _15-mutant-survivors: 15-mutant-survivors.rst
