@@ -36,13 +36,15 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 13   df4c1cb   sign-off   +13.1     0          +11.5     1        0     104,405    56,494   `13-final-layout`_
 14   b4a0811   sign-off   +14.1     0          +11.3     1        0     104,405    56,494   `14-timing-correlation`_
 15   dfcc57a   mutants    --        --         --        --       --    104,405    --       `15-mutant-survivors`_
+16   655b32a   release    +14.1     0          +11.3     1        0     104,405    56,494   `16-release`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
 `14-worst-paths`_.
 
-Runs 08 to 14 ran outside CI, which takes the flow through routing on every
-landing. Runs 09 to 14 are whole sign-off runs. Run 12 passed with
+Runs 08 to 16 ran outside CI, which takes the flow through routing on every
+landing. Runs 09 to 14 and 16 are whole sign-off runs, and run 16 is the
+release. Run 12 passed with
 always-enabled gates at the ungated clock taps, and run 13 signs off the
 layout with buffers there. Run 14 times the routed layout as sign-off does
 and repairs hold to a smaller margin. ``signoff.csv`` holds run 14's main
@@ -62,3 +64,4 @@ check holds later runs to them.
 .. _14-timing-correlation: 14-timing-correlation.rst
 .. _14-worst-paths: 14-worst-paths.rst
 .. _15-mutant-survivors: 15-mutant-survivors.rst
+.. _16-release: 16-release.rst

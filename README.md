@@ -19,36 +19,44 @@ notes with the hand-off views (`integration.rst`). Runs are recorded in
 
 ## Status
 
-Sign-off gives **SIGNOFF PASS** on the routed layout of run 13 (commit
-df4c1cb), in both modes at the SS, TT and FF corners, and the project's own
-checks pass on it: clock skew and insertion, the instance audit, the chain
-check, the shift through every chain, the four-state reset simulation and
-the equivalence of the routed netlist with the RTL. `make signoff` on a
-clean clone of commit a1b9346 rebuilt the layout to GDS, ran those checks
-and the sign-off command, and gave the same figures and SIGNOFF PASS in 35
-minutes. The outline is proposed for RTL freeze.
+Release 1.0 is signed off. `make release` on a clean clone of the release
+commit 655b32a, with an empty home folder, rebuilt the block from RTL to
+GDS, ran every project check and the hand-off views' read-back, and ran the
+sign-off command with the release bars: **SIGNOFF PASS**, with nothing open
+(run 16, 37 minutes). The outline is frozen, and the RTL with it.
 
-The table below gives the targets against the measured figures.
+The table below gives the targets against the figures of run 16.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload`, run 13 |
-| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | bench `large`, run 13 |
-| Setup, func, SS | 0 ps | +13.1 ps | sign-off, run 13 |
-| Hold, SS and FF, both modes | 0 ps | +11.5 ps (FF) | sign-off, run 13 |
-| clk skew, SS | 60 ps | 38.4 ps | `make check-clock`, run 13 |
-| clk insertion, SS | 380 ps | 357.8 (latest pin), 334 (mean) ps | `make check-clock`, run 13 |
-| Static IR drop | 3% per rail | 1.68% (11.8 mV) | sign-off, run 13 |
-| Router violations | 0 | 0 | flow and sign-off, run 13 |
-| Off-list instances, routed | 0 | 0 of 265,255 | `make audit`, run 13 |
-| SLVT share, routed | at most 28% | 4.35% | `make audit`, run 13 |
-| Cells, synthesized | 170,000 ceiling, about 85,000 planned | 104,405 | sign-off, run 13 |
-| Outline | 1.4:1 at 63% | 281.232 x 200.880 um (proposed for RTL freeze) | run 13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 13 |
+| Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload` |
+| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | bench `large` |
+| Stage turnaround | at most 4 cycles | 4 | bench checker, `make bench-checks` |
+| Setup, func, SS / TT / FF | 0 ps | +14.1 / +114.4 / +160.6 ps | sign-off |
+| Setup, shift, SS | 0 ps | +6.66 ns | sign-off |
+| Hold, SS and FF, both modes | 0 ps | +22.8 (SS), +11.3 (FF) ps | sign-off |
+| TNS, every mode and corner | 0 | 0 | sign-off |
+| clk skew, SS | 60 ps | 38.4 ps | `make check-clock` |
+| clk insertion, SS | 380 ps | 357.8 (latest pin), 334 (mean) ps | `make check-clock`, sign-off |
+| Static IR drop | 3% per rail | 1.68% (11.8 mV) | sign-off |
+| Router and DRC violations | 0 | 0 | flow and sign-off |
+| Off-list instances, routed | 0 | 0 of 262,994 | `make audit` |
+| SLVT share, routed | at most 28% | 4.42% | `make audit` |
+| Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | sign-off goals |
+| Cells, synthesized | about 85,000 planned | 104,405 | sign-off |
+| Timing models against the layout | 5 ps or 2% | 0.6 ps at most | `make check-views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | sign-off |
 
-Commit df4c1cb holds the flow of run 13.
+## Closed and open
 
-## Open items
+Closed in this release: the flow's routed timing equals sign-off's in every
+mode and corner (run 14), hold is repaired to an 8 ps margin on sign-off's
+extraction, the hand-off views are read back as a top would read them, the
+stage turnaround is measured, and every RTL assertion holds from the first
+reset on, so every bench run also passes from all-ones and random power-up
+states.
+
+Still open:
 
 - The clock trunk is the tree builder's. No trunk is hand-built, and the
   double width and spacing rule does not keep it on M6 and M7; it also
@@ -56,14 +64,23 @@ Commit df4c1cb holds the flow of run 13.
 - The ungated clock taps are buffers, not the planned always-enabled gates,
   because the equivalence check could not settle a routed netlist with those
   gates (`tools/README.rst`).
-- Sign-off reads hold at FF up to 10 ps below the flow's own extraction, so
-  the 15 ps hold margin leaves +11.5 ps.
+- Two mutants survive (102 and 107, control logic) with neither a killing
+  test nor a proof (run 15). Sign-off's mutant table still shows five
+  survivors, because the checker that kills mutant 0 is bound inside the
+  design, which sign-off's bench may not do.
 - The drop analysis adds the specified macro powers to the macros' Liberty
   power, 9.2 mW for each register file; the grid passes with that.
-- The hand-off views of run 13 were not read back, and no top has read them.
-- Five mutants survive (three in control logic), within the bars.
-- The assertion `head_free` in `fme_desc_queue` can fire at the first edge
-  from an all-ones start, before reset acts (seen in a simulation only).
+- The SRAM macros have typical timing views only, so every figure on a macro
+  path is an estimate.
+- No top has read the views. Pin access by a top router and a top grid's
+  connection to the M9 straps were not tried.
+
+## Release 1.0
+
+Release 1.0 is commit 655b32a (tag `v1.0`). Its run record is
+`runs/16-release.rst`. `make handoff` builds the views from it: GDS, LEF,
+the routed netlist, a timing model and SPEF for SS, TT and FF, and the SDC
+of both modes. `make cell-list` writes the approved cell list for the top.
 
 ## Building and testing
 
@@ -83,9 +100,12 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make mutants` | sign-off's mutant check of the testbench |
-| `make final` | the flow from synthesis through routing, the timing ECO and fill |
+| `make bench-checks`, `make bench-random` | bench runs with the bound checkers, and from all-ones and random power-up states |
+| `make final` | the flow from synthesis through routing, the timing ECO, fill and the routed timing report |
 | `make gds` | the GDS merge of the routed layout |
-| `make handoff` | LEF, netlist, SDC, and timing model and SPEF for each corner |
+| `make handoff` | LEF, netlist, SDC of both modes, and timing model and SPEF for each corner |
+| `make check-views` | the timing models against the routed netlist, and the abstract against GDS, netlist and models |
+| `make cell-list` | the approved cell list from the installed Liberty and LEF |
 | `make early` | sign-off's early checks on the placed design |
 | `make check-floorplan` | outline, macros, pins, taps and scan chains |
 | `make check-clock CLOCK_DEF_STAGE=final` | clk skew and insertion on the routed layout at SS, FF and TT |
@@ -93,13 +113,15 @@ Other targets:
 | `make audit` | the instance audit of the routed layout |
 | `make scan-shift`, `make reset-x` | the netlist simulations: shift through every chain, and the four-state reset |
 | `make equiv` | equivalence of the routed netlist with the RTL |
+| `make path-report`, `make clock-regions`, `make clock-picture` | worst paths by group, clk insertion by region, and the clk tree picture |
 | `make ir-estimate` | the flow's own static drop estimate |
-| `make signoff` | everything above to GDS, then the whole sign-off command |
+| `make signoff` | everything above to GDS and the views, then the whole sign-off command |
+| `make release` | the same with the release bars |
 
 Each own check has a `-bad` target, or a case under `tests/cases/`, on which
-it must fail. `.ci/run` is the CI script; it runs the flow through routing
-and the checks above except the GDS, the hand-off views and the whole
-sign-off run, which takes about 25 minutes and 36 GB.
+it must fail. `.ci/run` is the CI script; it runs the bench checks, the flow
+through routing, the GDS, the views and the checks above except the whole
+sign-off run, which takes about 30 minutes and up to 36 GB.
 
 The sign-off command is the project's sign-off; what it does not pass is
-listed in `signoff/pending`.
+listed in `signoff/pending`, which is empty.
