@@ -189,9 +189,10 @@ Approved cells
 
 ``make cell-list`` writes the yield-approved list afresh from the installed
 Liberty and LEF by the specification's four rules, and prints the count
-that each rule leaves out: 848 kit cells read, 244 below x1 drive, 33 SLVT
-sequential cells, 52 AO and OA cells with more than six inputs, 40 tap, fill
-leaving 519 approved cells, of which 40 are tap, fill and decap cells. The top applies
+that each rule leaves out. Of the 848 kit cells read, 244 are below x1
+drive, 33 are SLVT sequential cells and 52 are AOI, OAI, AO or OA cells with
+more than six inputs. That leaves 519 approved cells, 40 of which are tap,
+fill and decap cells. The top applies
 ``build/cells/dont_use.txt`` as its don't-use list in synthesis and in
 every layout repair. The instance audit of the routed block,
 ``scripts/audit_cells.tcl``, reads the list from the same folder, so the top
