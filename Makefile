@@ -92,21 +92,21 @@ release: $(OWN_CHECKS)
 # Reports of the routed layout
 # -----------------------------------------------------------------------------
 
-# Worst paths by group at SS and FF, clk insertion by region at SS and the clk
-# tree picture, from the routed DEF and its sign-off extraction (one RC model
-# serves every corner)
+# Worst paths by group in both modes at SS and FF, clk insertion by region at
+# SS and the clk tree picture, from the routed DEF and its sign-off extraction
+# (one RC model serves every corner)
 REPORT_DEF  ?= $(BUILD)/layout/final.def
 REPORT_SPEF ?= $(BUILD)/layout/final_rcx.spef
 REPORT_DIR  ?= $(BUILD)/reports
 
-path-report: $(REPORT_DEF) $(REPORT_SPEF)
+path-report: $(REPORT_DEF) $(REPORT_SPEF) $(SEQ_FILES)
 	mkdir -p $(REPORT_DIR)
-	for corner in SS FF; do \
+	for mode in func shift; do for corner in SS FF; do \
 		PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DEF=$(REPORT_DEF) PATHS_SPEF=$(REPORT_SPEF) \
-			PATHS_CORNER=$$corner PATHS_DIR=$(REPORT_DIR) \
-			openroad -no_splash -threads 4 -exit scripts/path_report.tcl > $(REPORT_DIR)/paths_$$corner.log 2>&1 \
-			|| { tail -n 20 $(REPORT_DIR)/paths_$$corner.log; exit 1; }; \
-	done
+			PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR=$(REPORT_DIR) PATHS_SEQ_DIR=$(SEQ_COPY) \
+			openroad -no_splash -threads 4 -exit scripts/path_report.tcl > $(REPORT_DIR)/paths_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(REPORT_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 clock-regions: $(REPORT_DEF) $(REPORT_SPEF)
 	mkdir -p $(REPORT_DIR)
@@ -116,11 +116,11 @@ clock-regions: $(REPORT_DEF) $(REPORT_SPEF)
 	@sed -n '/^By unit/,$$p' $(REPORT_DIR)/clock_regions_SS.txt
 
 # The SPEF guard must stop a report whose SPEF lacks one loaded net
-path-report-bad: $(REPORT_DEF) $(REPORT_SPEF)
+path-report-bad: $(REPORT_DEF) $(REPORT_SPEF) $(SEQ_FILES)
 	mkdir -p $(REPORT_DIR)/bad
 	tclsh tests/cases/spef_net_removed.tcl $(REPORT_SPEF) $(REPORT_DIR)/bad/net_removed.spef > $(REPORT_DIR)/bad/net_removed.txt
 	@if PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DEF=$(REPORT_DEF) PATHS_SPEF=$(REPORT_DIR)/bad/net_removed.spef \
-		PATHS_CORNER=SS PATHS_DIR=$(REPORT_DIR)/bad openroad -no_splash -threads 4 -exit scripts/path_report.tcl \
+		PATHS_CORNER=SS PATHS_DIR=$(REPORT_DIR)/bad PATHS_SEQ_DIR=$(SEQ_COPY) openroad -no_splash -threads 4 -exit scripts/path_report.tcl \
 		> $(REPORT_DIR)/bad/paths.log 2>&1; then \
 		tail -n 20 $(REPORT_DIR)/bad/paths.log; echo "path-report-bad: the SPEF without a net passed"; exit 1; fi
 	@driver=$$(sed -n 's/^spef_net_removed: .*, driven by //p' $(REPORT_DIR)/bad/net_removed.txt); \

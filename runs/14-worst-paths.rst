@@ -188,7 +188,7 @@ Hold at the worst setup endpoints
 The hold slack at FF of the worst setup endpoints is given below. It was
 read with ``find_timing_paths -to`` each pin in one more FF session, loaded
 as ``path_report.tcl`` loads it (147 s). The hold buffers on each setup path
-in ``worst_paths_SS.rpt`` are split into those in the layout after the
+in ``worst_paths_func_SS.rpt`` are split into those in the layout after the
 clock tree and those added by the routed repair.
 
 ===================================================================== ======== ======= ========== ======= =========
@@ -401,10 +401,44 @@ pins are left out, because they would cover the tree.
 
 .. image:: images/clock-tree.png
 
+Shift mode
+==========
+
+``make path-report`` later gained the ``shift`` mode, with the flow's copies
+of the sequential libraries in which a clock gate held open by ``SE`` still
+passes the clock. Without them the gated registers go untimed in shift, and
+the first such report read 37.94 ps of hold at SS, the figure that the flow
+read before run 14. The report was run on the layout of the release, which
+the release commit rebuilds byte for byte (DEF md5 969a2bbb), with the
+sign-off extraction of the flow. The worst slacks equal sign-off's::
+
+    path_report   Hold at SS: worst slack 22.77 ps over every path   (shift)
+    path_report   Hold at FF: worst slack 11.28 ps over every path   (shift)
+    path_report   Setup at SS: worst slack 6659.78 ps over every path (shift)
+
+The worst and tenth hold slack of each group in ``shift`` are given below,
+in ps. The worst path at both corners is the scan hop from
+``g_lane[2].u_lane.u_vfilter.product[0][23]`` to
+``u_desc_queue.u_skid.out_data[3]``, with no logic between them.
+
+================== ============= ============= ==========================================
+Group              SS worst/10th FF worst/10th Limited by
+================== ============= ============= ==========================================
+Register           22.8 / 38.1   11.3 / 14.3   scan hops with no logic
+Register to macro  81.2 / 91.4   11.5 / 13.8   macro hold 50 ps, macro clocks late
+Input              47.2 / 49.5   13.6 / 15.8   ``desc_valid`` at SS, ``scan_in[0]`` at FF
+Output             110.0 / 116.1 48.7 / 51.3   scan outputs, output delay 0
+Macro to register  175.2 / 177.2 177.0 / 180.1 SRAM clock to output
+================== ============= ============= ==========================================
+
+Setup in ``shift`` has 6.66 ns or more at SS in every group, at a 10 ns
+period. The four reports took 10.6 minutes in turn at 4 threads.
+
 Not run or not checked
 ======================
 
-- The TT corner and the ``shift`` mode were not reported. The setup at FF
+- The TT corner was not reported, and the ``shift`` mode only later (see
+  Shift mode below). The setup at FF
   (160.58 ps) and hold at SS (22.77 ps) that the scripts also write equal
   sign-off's and are not discussed.
 - The hold at the worst setup endpoints came from a session of its own,

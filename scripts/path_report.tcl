@@ -15,7 +15,7 @@ proc fail {message} {
 # Inputs
 # -----------------------------------------------------------------------------
 
-foreach variable {PATHS_DEF PATHS_SPEF PATHS_CORNER PATHS_DIR PLATFORM_DIR} {
+foreach variable {PATHS_DEF PATHS_SPEF PATHS_CORNER PATHS_DIR PATHS_SEQ_DIR PLATFORM_DIR} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         fail "$variable is not set"
     }
@@ -31,10 +31,14 @@ if {$corner ni {SS FF TT}} {
     fail "PATHS_CORNER is $::env(PATHS_CORNER), not one of SS, FF, TT"
 }
 
-set sdc_file $root/constraints/achillea_fme_func.sdc
-if {[info exists ::env(PATHS_SDC)]} {
-    set sdc_file $::env(PATHS_SDC)
+set mode func
+if {[info exists ::env(PATHS_MODE)]} {
+    set mode $::env(PATHS_MODE)
 }
+if {$mode ni {func shift}} {
+    fail "PATHS_MODE is $mode, not one of func, shift"
+}
+set sdc_file $root/constraints/achillea_fme_$mode.sdc
 
 set path_count 10
 if {[info exists ::env(PATHS_COUNT)]} {
@@ -51,9 +55,11 @@ file mkdir $out_dir
 # Liberty of the one corner
 # -----------------------------------------------------------------------------
 
-# One corner a session, as sign-off times it
+# One corner a session, as sign-off times it. The sequential libraries are
+# the flow's copies without the clock gates' conditional arc, which would
+# leave the gated registers untimed in shift.
 set platform_dir $::env(PLATFORM_DIR)
-foreach file [corner_liberty_files $platform_dir $corner] {
+foreach file [corner_liberty_files $platform_dir $corner $::env(PATHS_SEQ_DIR)] {
     read_liberty $file
 }
 
@@ -273,8 +279,8 @@ proc path_figures {path delay} {
 # Worst paths by group
 # -----------------------------------------------------------------------------
 
-set table_file  $out_dir/worst_paths_$corner.txt
-set report_file $out_dir/worst_paths_$corner.rpt
+set table_file  $out_dir/worst_paths_${mode}_$corner.txt
+set report_file $out_dir/worst_paths_${mode}_$corner.rpt
 set table   [open $table_file w]
 set reports [open $report_file w]
 
@@ -283,7 +289,7 @@ proc emit {line} {
     puts $::table $line
 }
 
-emit "Worst paths at $corner, [file tail $sdc_file], $path_count per group"
+emit "Worst paths in $mode at $corner, [file tail $sdc_file], $path_count per group"
 emit "Layout $::env(PATHS_DEF)"
 emit "Parasitics $::env(PATHS_SPEF)"
 
