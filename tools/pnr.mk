@@ -232,7 +232,8 @@ handoff_inputs := flow/settings.tcl flow/views.tcl flow/handoff.tcl $(VIEW_SDC) 
 
 # One router session a corner, because a session with several corners gives
 # every timing model the slow clock-to-output. The slow session also writes
-# the abstract and the constraints of both modes.
+# the abstract and the constraints of both modes, and keeps the abstract as
+# the router first writes it, with every layer covered, as _covered.lef.
 define handoff_corner
 $(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(handoff_inputs) $(3) $(call view_spef,$(1))
 	@mkdir -p $(HANDOFF)
@@ -247,7 +248,7 @@ $(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(han
 	@tail -n 1 $(HANDOFF)/$(1).err
 endef
 
-$(eval $(call handoff_corner,ss,$(addprefix $(HANDOFF)/achillea_fme,.lef _func.sdc _shift.sdc),$(VIEW_SHIFT_SDC)))
+$(eval $(call handoff_corner,ss,$(addprefix $(HANDOFF)/achillea_fme,.lef _covered.lef _func.sdc _shift.sdc),$(VIEW_SHIFT_SDC)))
 $(eval $(call handoff_corner,tt))
 $(eval $(call handoff_corner,ff))
 

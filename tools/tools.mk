@@ -4,6 +4,7 @@
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/top.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/netsim.mk
