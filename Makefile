@@ -77,7 +77,7 @@ ci-flow: synth final early check-floorplan check-floorplan-bad check-scan-bad ch
 # The whole level from the checkout to GDS, the project's own checks on it
 # and on the hand-off views, then the sign-off command
 OWN_CHECKS := bench-checks bench-random gds check-floorplan check-clock check-layout audit \
-	scan-shift reset-x equiv handoff check-views
+	scan-shift reset-x equiv handoff check-views top-trial
 
 signoff: CLOCK_DEF_STAGE = final
 signoff: $(OWN_CHECKS)
@@ -157,6 +157,7 @@ $(VIEW_CHECK)/view_top.v: $(HANDOFF)/achillea_fme.v scripts/view_top.tcl
 	tclsh scripts/view_top.tcl $< $@
 
 ABSTRACT_CHECK = klayout -zz -r scripts/check_abstract.py -rd settings=flow/settings.tcl \
+	-rd tech=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	-rd gds=$(HANDOFF)/achillea_fme.gds -rd models="$(addprefix $(HANDOFF)/achillea_fme_,ss.lib tt.lib ff.lib)"
 
 # The timing model of each corner against the routed netlist and SPEF, both
@@ -174,13 +175,18 @@ $(VIEW_CHECK)/bad/achillea_fme_ss.lib: $(HANDOFF)/achillea_fme_ss.lib tests/case
 $(VIEW_CHECK)/bad/achillea_fme.lef: $(HANDOFF)/achillea_fme.lef tests/cases/abstract_pin_moved.tcl
 	tclsh tests/cases/abstract_pin_moved.tcl $< $@
 
+$(VIEW_CHECK)/bad/achillea_fme_covered_pin.lef: $(HANDOFF)/achillea_fme.lef tests/cases/abstract_pin_covered.tcl
+	tclsh tests/cases/abstract_pin_covered.tcl $< $@
+
 $(VIEW_CHECK)/bad/achillea_fme.v: $(HANDOFF)/achillea_fme.v tests/cases/netlist_port_missing.tcl
 	tclsh tests/cases/netlist_port_missing.tcl $< $@
 
 # The checks must fail on a model with one output arc 40 ps late, an abstract
-# with a pin moved off its GDS shape and a netlist without a port
+# with a pin moved off its GDS shape, one with a pin under an obstruction and
+# a netlist without a port
 check-views-bad: $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv \
-		$(VIEW_CHECK)/bad/achillea_fme.lef $(VIEW_CHECK)/bad/achillea_fme.v $(HANDOFF_VIEWS)
+		$(VIEW_CHECK)/bad/achillea_fme.lef $(VIEW_CHECK)/bad/achillea_fme_covered_pin.lef \
+		$(VIEW_CHECK)/bad/achillea_fme.v $(HANDOFF_VIEWS)
 	@if tclsh scripts/check_model.tcl $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv > $(VIEW_CHECK)/bad/model.log; then \
 		cat $(VIEW_CHECK)/bad/model.log; echo "check-views-bad: the changed arc passed"; exit 1; fi
 	@grep -q '^FAIL  ss:queue_out:late .* at res_data\[8\] .*the model reads later$$' $(VIEW_CHECK)/bad/model.log \
@@ -190,9 +196,15 @@ check-views-bad: $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv \
 		cat $(VIEW_CHECK)/bad/pin.log; echo "check-views-bad: the moved pin passed"; exit 1; fi
 	@grep -q '^FAIL  pins:gds .*ref_data\[0\] M6 .* has no GDS pin shape' $(VIEW_CHECK)/bad/pin.log \
 		|| { cat $(VIEW_CHECK)/bad/pin.log; echo "check-views-bad: wrong failure for the moved pin"; exit 1; }
+	@if $(ABSTRACT_CHECK) -rd lef=$(VIEW_CHECK)/bad/achillea_fme_covered_pin.lef -rd netlist=$(HANDOFF)/achillea_fme.v \
+		> $(VIEW_CHECK)/bad/covered.log 2>&1; then \
+		cat $(VIEW_CHECK)/bad/covered.log; echo "check-views-bad: the covered pin passed"; exit 1; fi
+	@grep -q '^FAIL  pins:access .*1 pin shapes under or too near an obstruction of their layer: ref_data\[0\] M6 ' \
+		$(VIEW_CHECK)/bad/covered.log \
+		|| { cat $(VIEW_CHECK)/bad/covered.log; echo "check-views-bad: wrong failure for the covered pin"; exit 1; }
 	@if $(ABSTRACT_CHECK) -rd lef=$(HANDOFF)/achillea_fme.lef -rd netlist=$(VIEW_CHECK)/bad/achillea_fme.v \
 		> $(VIEW_CHECK)/bad/port.log 2>&1; then \
 		cat $(VIEW_CHECK)/bad/port.log; echo "check-views-bad: the missing port passed"; exit 1; fi
 	@grep -q '^FAIL  ports:lef .*not in the netlist: res_ready' $(VIEW_CHECK)/bad/port.log \
 		|| { cat $(VIEW_CHECK)/bad/port.log; echo "check-views-bad: wrong failure for the missing port"; exit 1; }
-	@echo "check-views-bad: the changed arc, the moved pin and the missing port fail as they must"
+	@echo "check-views-bad: the changed arc, the moved pin, the covered pin and the missing port fail as they must"

@@ -103,15 +103,33 @@ Power
 =====
 
 The block's supply pins are on M9 over the whole block, 26 straps of each
-net, 1.6 um wide at a 10.8 um pitch. The top joins them from its own grid
-above M9, or by bumps on the straps.
+net, 1.6 um wide at a 10.8 um pitch with 1.0 um between the straps of a
+pair. They run from y 2.151 to 198.729 um, and the first strap from the
+west is a VSS strap at x 5.36 um. The abstract leaves M9 open over each
+strap and out to the north and south edges.
+
+The kit has no layer above M9 that reaches the GDS. Its technology LEF
+lists V9 and a Pad layer, but the KLayout technology that streams a DEF to
+GDS maps V9 (95/0) and has no entry for Pad, and the DRC deck reads Pad only
+as the enclosure of V9. In this kit a top therefore joins the straps on M9
+at their ends: its own M9 straps, of the block's width and pitch, cross the
+block edge and overlap the end of each strap. The trial top of run 17 joins
+all 52 straps so, at both ends, from a ring of M8 and M9 in its margin.
 
 The specification allows a static drop of 3% per rail at full load, with 3
 mW per 256x64 macro and 1.5 mW per other macro. Sign-off fed each net over
 all of its M9 straps and read 1.68% (11.8 mV) at the workload's 278.3 mW.
 Since the drops of the levels add, the top's grid may drop at most 1.32%
-(9.2 mV) from its supply to the block's M9 pins. A top that feeds the block
-from sparser bumps adds the drop in M9 between them.
+(9.2 mV) from its supply to the block's M9 pins. That share holds only for
+a supply spread over the straps' length. Fed at the strap ends alone, the
+top's 8 to 11 um of strap between its ring and a strap end drops about 16
+to 21 mV, and the block's M9 about 94 mV more at the middle of a strap
+(estimates from the geometry of run 17). The edge joint of the trial
+therefore proves the connection only, not the drop. A chip must feed the
+straps from above, with bumps or a redistribution layer landed on the M9
+straps through V9, at a pitch that keeps its own drop within 9.2 mV. Those
+layers lie outside what this kit streams and checks, so no such top was
+drawn here.
 
 Views
 =====
@@ -128,6 +146,7 @@ File                            Content
 =============================== =====================================================
 ``achillea_fme.gds``            layout, with the kit's cell layouts merged in
 ``achillea_fme.lef``            abstract: outline, pins, obstructions on M1 to M9
+                                with an opening for each pin's access
 ``achillea_fme.v``              routed netlist without tap, fill and decap cells
 ``achillea_fme_ss.lib``         timing model at SS, 0.63 V, 100 C
 ``achillea_fme_tt.lib``         timing model at TT, 0.70 V, 25 C
@@ -136,6 +155,14 @@ File                            Content
 ``achillea_fme_func.sdc``       functional constraints, resolved on the routed tree
 ``achillea_fme_shift.sdc``      shift constraints, resolved on the routed tree
 =============================== =====================================================
+
+The abstract covers every layer over the outline but for an opening on
+each pin's own layer, over the pin and out to the nearest block edge along
+the layer's direction, widened by the spacing that a wide shape must keep
+from the pin (0.072 um on M5 and M6, 1.0 um beside the M9 straps). Wires of
+other nets that reach into an opening stay covered along their track. The
+abstract as the router first writes it, with every layer covered, is kept
+beside the views as ``achillea_fme_covered.lef``.
 
 The netlist is the final stage's netlist, which the equivalence check proves
 equal to the RTL. The kit's extraction rules hold one RC model, so the
@@ -168,14 +195,30 @@ Models, SS, TT and FF           routed netlist and SPEF in the same top   larges
 LEF outline                     frozen die and the GDS outline            281.232 x 200.880 um, equal
 LEF pins                        GDS pin shapes and labels                 565 pins (563 signal bits,
                                                                           ``VDD``, ``VSS``) on 615 shapes
-LEF obstructions                outline                                   M1 to M9 cover it
+LEF obstructions                outline, pins and GDS (run 17)            M1 to M9 cover it but for the
+                                                                          615 pin accesses, which hold
+                                                                          no obstruction and no metal
+                                                                          of another net
 LEF, netlist and models         each other                                563 bits in 32 ports, same
                                                                           directions and widths
 =============================== ========================================= ==============================
 
 Each check was also seen to fail on a faulty copy of a view: a model with
-one clock-to-output arc 40 ps late, an abstract with one pin moved and a
-netlist without ``res_ready`` (``make check-views-bad``).
+one clock-to-output arc 40 ps late, an abstract with one pin moved, one
+with ``ref_data[0]`` under an obstruction again and a netlist without
+``res_ready`` (``make check-views-bad``).
+
+``make top-trial`` lays the views out as a top would (run 17). The block's
+abstract is placed 17.28 um inside a top die in its own orientation, each
+port gets a top pin on the die edge that faces its block pin, on the same
+layer and track, and the router routes the top's nets and its supply
+straps onto the block's. The trial passes only with no router violation,
+every block pin overlapped by a wire of its net on its own layer, no top
+wire over an obstruction, every supply strap joined at both ends, and the
+shift constraints met at SS and FF from the models on the top's own
+extraction. On run 17's views it routed clean, with the worst shift hold
+at FF 26.5 ps (``desc_data[45]``) and 18.0 ps (``scan_in[0]``) against
+neighbours clocked at the mean arrivals of Clocks and resets.
 
 In the check's top each port reaches its block pin through a stub in a top
 SPEF. Without it flat timing loses the resistance of the block's port nets
@@ -208,8 +251,16 @@ estimate. The static drop analysis adds the specified macro powers to the
 macros' Liberty power, so each register file counts 9.2 mW. If the
 specification meant its figures as totals, the drop is overstated.
 
-The abstract's obstructions also cover the pins, which a top router must
-allow for. The following were not checked. No top router has reached the
-pins, and no top grid has joined the M9 straps. The shift constraints were not timed at a top, no top clock
-tree was built, and the models' slew and capacitance limits were not
-compared with the layout's.
+The models' output load limit is optimistic. Every output gives 92.16 fF,
+the limit of its buffer without the port net inside the block (up to 3.27
+fF). At SS the outputs reach their 320 ps slew limit first: every output
+met its limits at 28 fF, ``scan_out[27]`` missed at 32 fF, and
+``scan_out[5]`` and ``scan_out[15]`` with it at 36 fF. Their buffers are
+of the SRAM flavour.
+At FF every output met them at 80 fF. A top should keep each output's load
+below 28 fF, as the 4 fF of Port timing does (``make top-limits``, run 17).
+The input slew limits agree with the block's cells.
+
+The following were not checked. No top clock tree was built, no top grid
+fed the straps from above M9, and no top GDS went through DRC or LVS. The
+drop that a top adds is an estimate.

@@ -4,7 +4,7 @@
 #
 # klayout -zz -r scripts/check_abstract.py -rd lef=BLOCK.lef -rd gds=BLOCK.gds
 #         -rd netlist=BLOCK.v -rd models="SS.lib TT.lib FF.lib"
-#         -rd settings=flow/settings.tcl
+#         -rd settings=flow/settings.tcl -rd tech=TECH.lef
 
 import os
 import re
@@ -39,7 +39,7 @@ def listed(items, count=4):
     return text + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
-for name in ("lef", "gds", "netlist", "models", "settings"):
+for name in ("lef", "gds", "netlist", "models", "settings", "tech"):
     if name not in globals():
         verdict("inputs", False, f"missing -rd {name}=...")
         finish()
@@ -49,8 +49,9 @@ gds_path = globals()["gds"]
 netlist_path = globals()["netlist"]
 model_paths = globals()["models"].split()
 settings_path = globals()["settings"]
+tech_path = globals()["tech"]
 
-missing = [path for path in [lef_path, gds_path, netlist_path, settings_path, *model_paths]
+missing = [path for path in [lef_path, gds_path, netlist_path, settings_path, tech_path, *model_paths]
            if not os.path.isfile(path)]
 if missing or not model_paths:
     verdict("inputs", False, f"cannot read {listed(missing) if missing else 'any model'}")
@@ -73,6 +74,70 @@ if not match:
     verdict("inputs", False, f"no frozen_die in {settings_path}")
     finish()
 die_width, die_height = float(match.group(1)), float(match.group(2))
+
+# -----------------------------------------------------------------------------
+# Routing layers of the technology
+# -----------------------------------------------------------------------------
+
+# Direction of each metal layer, and the spacing that a wide shape must keep
+# from a shape of a given parallel run: the last row of the spacing table, or
+# the plain spacing where the layer has no table. The layers come before the
+# vias, whose LAYER lines end the reading.
+layer_rules = {}
+with open(tech_path) as handle:
+    layer = None
+    table = None
+    for line in handle:
+        words = line.split("#")[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] in ("VIA", "VIARULE"):
+            break
+        if words[0] == "LAYER" and len(words) == 2 and table is None:
+            layer = words[1] if words[1] in metal_layers else None
+            if layer:
+                layer_rules[layer] = {"direction": None, "spacing": None, "runs": None, "rows": []}
+        elif layer is None:
+            continue
+        elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+            layer = table = None
+        elif words[0] == "DIRECTION":
+            layer_rules[layer]["direction"] = words[1]
+        elif words[0] == "SPACING" and len(words) == 2 and layer_rules[layer]["spacing"] is None:
+            layer_rules[layer]["spacing"] = float(words[1])
+        elif words[0] == "SPACINGTABLE":
+            table = []
+        elif table is not None and words[0] == "PARALLELRUNLENGTH":
+            layer_rules[layer]["runs"] = [float(word) for word in words[1:]]
+        elif table is not None and words[0] == "WIDTH":
+            layer_rules[layer]["rows"].append((float(words[1]), [float(word) for word in words[2:]]))
+            if line.split("#")[0].rstrip().endswith(";"):
+                table = None
+
+faulty = [name for name, rule in layer_rules.items() if rule["direction"] not in ("HORIZONTAL", "VERTICAL")
+          or (rule["spacing"] is None and not rule["rows"])]
+if len(layer_rules) != len(metal_layers) or faulty:
+    verdict("tech:read", False, f"no direction or spacing for {listed(faulty or set(metal_layers) - set(layer_rules))}")
+    finish()
+
+
+# Spacing from a shape of the given parallel run to a narrow shape (the first
+# row of the table) and to a wide one (the last row), and the width from
+# which a shape counts as wide
+def spacings(layer, run):
+    rule = layer_rules[layer]
+    plain = rule["spacing"] or 0.0
+    if not rule["rows"]:
+        return plain, plain, None
+
+    def lookup(values):
+        found = values[0]
+        for length, value in zip(rule["runs"], values):
+            if run >= length:
+                found = value
+        return max(found, plain)
+    return lookup(rule["rows"][0][1]), lookup(rule["rows"][-1][1]), rule["rows"][-1][0]
+
 
 # -----------------------------------------------------------------------------
 # LEF abstract
@@ -248,11 +313,60 @@ if bare:
     print(f"NOTE  {'pins:metal':<22} {len(set(bare))} pins without drawn metal under the pin shape: {listed(set(bare))}")
 
 # -----------------------------------------------------------------------------
-# Obstructions over the outline
+# Pin access and obstructions over the outline
 # -----------------------------------------------------------------------------
 
-# Every metal layer that the GDS uses anywhere must be blocked over the whole
-# outline, so that a top routes only to the pins
+# A pin's access is its shape carried to the nearest block edge along its
+# layer's direction (both edges when they are equally near). No obstruction of
+# the pin's layer may come within the narrow spacing of it, and no wide one
+# within the wide spacing, so that a top reaches the pin on its own layer.
+def access(layer, x1, y1, x2, y2, spacing):
+    horizontal = layer_rules[layer]["direction"] == "HORIZONTAL"
+    low, high = (x1, die_width - x2) if horizontal else (y1, die_height - y2)
+    nearest = min(low, high)
+    if horizontal:
+        x1 = 0.0 if low - nearest < tolerance else x1
+        x2 = die_width if high - nearest < tolerance else x2
+    else:
+        y1 = 0.0 if low - nearest < tolerance else y1
+        y2 = die_height if high - nearest < tolerance else y2
+    return box_dbu(x1 - spacing, y1 - spacing, x2 + spacing, y2 + spacing) & die_box
+
+
+# Obstructions by layer, and the part of them that is wide: what remains
+# after shrinking and growing by just under half the wide width
+blocked_by_layer = {}
+wide_by_layer = {}
+for name in metal_layers:
+    blocked = pya.Region()
+    for box in lef_obstructions.get(name, []):
+        blocked.insert(box_dbu(*box))
+    blocked_by_layer[name] = blocked.merged()
+    threshold = spacings(name, 0.0)[2]
+    half = max(to_dbu(threshold) // 2, 0) if threshold else 0
+    wide_by_layer[name] = blocked_by_layer[name].sized(-half).sized(half) if half else blocked_by_layer[name]
+
+accesses = {}
+pin_shapes = {}
+covered_pins = []
+for name, pin in sorted(lef_pins.items()):
+    for layer, x1, y1, x2, y2 in pin["shapes"]:
+        if layer not in metal_layers:
+            continue
+        narrow, wide, _ = spacings(layer, max(x2 - x1, y2 - y1))
+        near = pya.Region(access(layer, x1, y1, x2, y2, narrow))
+        far = access(layer, x1, y1, x2, y2, wide)
+        accesses.setdefault(layer, pya.Region()).insert(far)
+        pin_shapes.setdefault(layer, pya.Region()).insert(box_dbu(x1, y1, x2, y2))
+        if not (blocked_by_layer[layer] & near).is_empty() or not (wide_by_layer[layer] & pya.Region(far)).is_empty():
+            covered_pins.append(f"{name} {layer} ({x1:g} {y1:g} {x2:g} {y2:g})")
+verdict("pins:access", not covered_pins,
+        f"{shape_count} pin shapes clear on their own layer over the pin and out to the block edge"
+        if not covered_pins else
+        f"{len(covered_pins)} pin shapes under or too near an obstruction of their layer: {listed(covered_pins)}")
+
+# Every metal layer that the GDS uses must be blocked over the outline, but
+# for the pins' accesses
 used = []
 uncovered = []
 for name, number in sorted(metal_layers.items(), key=lambda item: item[1]):
@@ -260,14 +374,32 @@ for name, number in sorted(metal_layers.items(), key=lambda item: item[1]):
     if index is None or top.bbox_per_layer(index).empty():
         continue
     used.append(name)
-    blocked = pya.Region()
-    for box in lef_obstructions.get(name, []):
-        blocked.insert(box_dbu(*box))
-    if not (pya.Region(die_box) - blocked).is_empty():
+    allowed = accesses.get(name, pya.Region()).merged()
+    if not (pya.Region(die_box) - blocked_by_layer[name] - allowed).is_empty():
         uncovered.append(name)
 verdict("obstructions:outline", bool(used) and not uncovered,
-        f"{', '.join(used)} blocked over the outline" if not uncovered
-        else f"{', '.join(uncovered)} not blocked over the whole outline")
+        f"{', '.join(used)} blocked over the outline but for the pin accesses" if not uncovered
+        else f"{', '.join(uncovered)} open beyond the pin accesses")
+
+# The openings may show only pin metal: every drawn shape in them must join a
+# pin shape of its layer
+hidden = []
+for name, number in sorted(metal_layers.items(), key=lambda item: item[1]):
+    index = gds_layer(number, drawn_purpose)
+    if index is None:
+        continue
+    openings = pya.Region(die_box) - blocked_by_layer[name]
+    if openings.is_empty():
+        continue
+    metal = pya.Region(top.begin_shapes_rec(index)).merged()
+    pins = pin_shapes.get(name, pya.Region())
+    strays = (metal & openings).not_interacting(pins)
+    if not strays.is_empty():
+        box = strays.bbox().to_dtype(dbu)
+        hidden.append(f"{name}: {strays.count()} shapes within {box}")
+verdict("obstructions:openings", not hidden,
+        "the openings show only metal joined to a pin of their layer" if not hidden
+        else f"metal of no pin in the openings on {'; '.join(hidden)}")
 
 # -----------------------------------------------------------------------------
 # Ports of the abstract, netlist and models
