@@ -256,8 +256,7 @@ the limit of its buffer without the port net inside the block (up to 3.27
 fF). At SS the outputs reach their 320 ps slew limit first: every output
 met its limits at 28 fF, ``scan_out[27]`` missed at 32 fF, and
 ``scan_out[5]`` and ``scan_out[15]`` with it at 36 fF. Their buffers are
-of the SRAM flavour.
-At FF every output met them at 80 fF. A top should keep each output's load
+of the SRAM flavour. At FF every output met them at 80 fF. A top should keep each output's load
 below 28 fF, as the 4 fF of Port timing does (``make top-limits``, run 17).
 The input slew limits agree with the block's cells.
 

@@ -216,8 +216,9 @@ limit does not. The model takes the output buffer's own 92.16 fF and leaves
 out the port net inside the block, up to 3.27 fF, and at SS the slew limit
 of 320 ps binds long before the load limit. ``scan_out[27]`` goes over it
 first, at 32 fF, and ``scan_out[5]`` and ``scan_out[15]`` follow by 36
-fF. Their buffers are BUFx2 of the SRAM flavour from hold repair. A top must keep the load of
-every output below 28 fF at SS, which the 4 fF of the constraints does.
+fF. Their buffers are BUFx2 of the SRAM flavour from hold repair. A top
+must keep the load of every output below 28 fF at SS, which the 4 fF of the
+constraints does.
 The model's output limits are therefore optimistic and are not changed in
 this run.
 

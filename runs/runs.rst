@@ -37,10 +37,14 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 14   b4a0811   sign-off   +14.1     0          +11.3     1        0     104,405    56,494   `14-timing-correlation`_
 15   dfcc57a   mutants    --        --         --        --       --    104,405    --       `15-mutant-survivors`_
 16   655b32a   release    +14.1     0          +11.3     1        0     104,405    56,494   `16-release`_
+17   dea6642   top trial  +6,651    0          +18.0     --       0     --         74,350   `17-top-trial`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
-`14-worst-paths`_.
+`14-worst-paths`_. Run 17 is the trial top laid out from the views of run
+16. Its slacks are the top's in ``shift`` (setup at SS, hold the worst of
+SS and FF), its DRC count is that of the corrected abstract (52 with the
+abstract of release 1.0), and its area is the top die's.
 
 Runs 08 to 16 ran outside CI, which takes the flow through routing on every
 landing. Runs 09 to 14 and 16 are whole sign-off runs, and run 16 is the
@@ -65,3 +69,4 @@ check holds later runs to them.
 .. _14-worst-paths: 14-worst-paths.rst
 .. _15-mutant-survivors: 15-mutant-survivors.rst
 .. _16-release: 16-release.rst
+.. _17-top-trial: 17-top-trial.rst
