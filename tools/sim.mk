@@ -44,7 +44,8 @@ bench-checks: $(BUILD)/sim/files.f tb/fme_bound_checks.f
 	exit $$failed
 
 # The checkers must fail on a turnaround bound of 2, on the window's read
-# stage held valid, and on a descriptor queue head fetched while held
+# stage held valid, on a descriptor queue head fetched while held, and on
+# stage C winners kept from the flight list
 bench-checks-bad: $(BUILD)/sim/files.f tb/fme_bound_checks.f
 	@mkdir -p $(CHECKS_DIR)/bad
 	@if $(BENCH_SIM) -F tb/fme_bound_checks.f -F tests/cases/turnaround_limit_tight.f \
@@ -62,7 +63,12 @@ bench-checks-bad: $(BUILD)/sim/files.f tb/fme_bound_checks.f
 		echo "bench-checks-bad: the overrun head passed"; exit 1; fi
 	@grep -q 'u_desc_queue.head_free' $(CHECKS_DIR)/bad/head.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/head.log; echo "bench-checks-bad: wrong failure for the overrun head"; exit 1; }
-	@echo "bench-checks-bad: the bound of 2, the stuck read stage and the overrun head fail as they must"
+	@if $(BENCH_SIM) tests/cases/flight_pop_withheld.sv \
+		+test=workload +seed=1 > $(CHECKS_DIR)/bad/flight.log 2>&1; then \
+		echo "bench-checks-bad: the withheld winners passed"; exit 1; fi
+	@grep -q 'flight_bound: more than 3 blocks in flight' $(CHECKS_DIR)/bad/flight.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/flight.log; echo "bench-checks-bad: wrong failure for the withheld winners"; exit 1; }
+	@echo "bench-checks-bad: the bound of 2, the stuck read stage, the overrun head and the withheld winners fail as they must"
 
 # Every run from an all-ones and from eight random two-state starts of the
 # design passes, assertions included
