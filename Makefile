@@ -77,7 +77,7 @@ ci-flow: synth final early check-floorplan check-floorplan-bad check-scan-bad ch
 # The whole level from the checkout to GDS, the project's own checks on it
 # and on the hand-off views, then the sign-off command
 OWN_CHECKS := bench-checks bench-random gds check-floorplan check-clock check-layout audit \
-	scan-shift reset-x equiv handoff check-views top-trial
+	scan-shift reset-x equiv mutant-proofs handoff check-views top-trial
 
 signoff: CLOCK_DEF_STAGE = final
 signoff: $(OWN_CHECKS)

@@ -355,6 +355,28 @@ stage winner is chosen, so a tile costs at most about the sum of the stage
 maxima (344 cycles). The sizes run measures 323 cycles an 8x8 tile over
 mixed sizes up to 32x32 (run 14).
 
+Blocks in flight
+----------------
+
+A block is in flight from its admission until its stage C winner reaches the
+sequencer, which then pops the block's CTU buffer and last-block flag from
+the four-entry flight list. At most three blocks are in flight, one fewer
+than the list holds.
+
+Blocks of at most two rounds can be in flight, because a context takes a
+block only at the start of a round, and the first stage B chunk of a round
+waits for context 0's stage A winner, which the cost unit returns after every
+winner of the round before. Of the earlier round, only context 1's block can
+still be in flight when the next round admits its two blocks. Context 0's
+stage C winner returns once the vertical jobs of its last chunk and the cost
+pipeline are through. That takes less than the 120 cycles of window reads
+(the rest of its own last chunk and five chunks of context 1's stage C) that
+pass before the round can end. If context 1 holds no block, the earlier
+round has only one.
+
+The assertion ``flight_bound`` holds the design to three blocks in every
+bench run.
+
 Stage turnaround
 ----------------
 
