@@ -38,7 +38,7 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 15   dfcc57a   mutants    --        --         --        --       --    104,405    --       `15-mutant-survivors`_
 16   655b32a   release    +14.1     0          +11.3     1        0     104,405    56,494   `16-release`_
 17   dea6642   top trial  +6,651    0          +18.0     --       0     --         74,350   `17-top-trial`_
-18   --        mutants    --        --         --        --       --    104,405    --       `18-mutant-proofs`_
+18   925b196   mutants    --        --         --        --       --    104,405    --       `18-mutant-proofs`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
