@@ -78,10 +78,12 @@ assumption, so the open formal tools prove the contexts against the mutant
 with the properties of ``flight_bound`` and ``flight_order`` assumed of the
 original copy (``tests/cases/flight_buffer_miter.sv``). The miter states
 them again, because the open front end does not read the RTL's concurrent
-assertions. With a limit of four, the list's
-depth, the same miter fails (after 25 cycles in this run). In the trace
-of an earlier run the head entry was overwritten and the wrong buffer was
-released.
+assertions. With a limit of four, the list's depth, the same miter fails.
+The failing step and compare differ between runs of the prover (step 25 on
+``same_d_ready`` in this run, step 16 on ``same_last_row`` in a later
+``make mutant-proofs``), and the target accepts any of the miter's
+compares. In the trace of an earlier run the head entry was overwritten and
+the wrong buffer was released.
 
 ::
 
