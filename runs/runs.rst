@@ -39,6 +39,7 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 16   655b32a   release    +14.1     0          +11.3     1        0     104,405    56,494   `16-release`_
 17   dea6642   top trial  +6,651    0          +18.0     --       0     --         74,350   `17-top-trial`_
 18   925b196   mutants    --        --         --        --       --    104,405    --       `18-mutant-proofs`_
+19   86b7fbc   release    +14.1     0          +11.3     1        0     104,405    56,494   `19-release-1.0.1`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
@@ -47,9 +48,9 @@ The worst paths and the clk tree of run 14's layout are recorded in
 SS and FF), its DRC count is that of the corrected abstract (52 with the
 abstract of release 1.0), and its area is the top die's.
 
-Runs 08 to 16 ran outside CI, which takes the flow through routing on every
-landing. Runs 09 to 14 and 16 are whole sign-off runs, and run 16 is the
-release. Run 12 passed with
+Runs 08 to 19 ran outside CI, which takes the flow through routing on every
+landing. Runs 09 to 14, 16 and 19 are whole sign-off runs, and runs 16 and
+19 are releases 1.0 and 1.0.1, with the same layout. Run 12 passed with
 always-enabled gates at the ungated clock taps, and run 13 signs off the
 layout with buffers there. Run 14 times the routed layout as sign-off does
 and repairs hold to a smaller margin. ``signoff.csv`` holds run 14's main
@@ -72,3 +73,4 @@ check holds later runs to them.
 .. _16-release: 16-release.rst
 .. _17-top-trial: 17-top-trial.rst
 .. _18-mutant-proofs: 18-mutant-proofs.rst
+.. _19-release-1.0.1: 19-release-1.0.1.rst

@@ -19,13 +19,16 @@ notes with the hand-off views (`integration.rst`). Runs are recorded in
 
 ## Status
 
-Release 1.0 is signed off. `make release` on a clean clone of the release
-commit 655b32a, with an empty home folder, rebuilt the block from RTL to
-GDS, ran every project check and the hand-off views' read-back, and ran the
-sign-off command with the release bars: **SIGNOFF PASS**, with nothing open
-(run 16, 37 minutes). The outline is frozen, and the RTL with it.
+Release 1.0.1 is signed off. `make release` on a clean clone of the release
+commit 86b7fbc, with an empty home folder, rebuilt the block from RTL to
+GDS, ran every project check, the mutant proofs, the hand-off views'
+read-back and the trial top, and ran the sign-off command with the release
+bars: **SIGNOFF PASS**, with nothing open (run 19, 47 minutes). The routed
+DEF is byte for byte the one that release 1.0's commit builds. The outline
+is frozen, and the RTL with it.
 
-The table below gives the targets against the figures of run 16.
+The table below gives the targets against the figures of run 19, which
+equal those of run 16.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,16 +48,21 @@ The table below gives the targets against the figures of run 16.
 | Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | sign-off goals |
 | Cells, synthesized | about 85,000 planned | 104,405 | sign-off |
 | Timing models against the layout | 5 ps or 2% | 0.6 ps at most | `make check-views` |
+| Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins (run 17) | `make top-trial` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | sign-off |
 
 ## Closed and open
 
-Closed in this release: the flow's routed timing equals sign-off's in every
-mode and corner (run 14), hold is repaired to an 8 ps margin on sign-off's
-extraction, the hand-off views are read back as a top would read them, the
-stage turnaround is measured, and every RTL assertion holds from the first
-reset on, so every bench run also passes from all-ones and random power-up
-states.
+Closed in release 1.0.1: a top laid out from the views alone routes clean
+with every block pin reached, after the abstract was given an opening on
+each pin's layer out to the block edge (the 1.0 abstract left 52 shorts on
+M9 and every signal wire over an obstruction, run 17). The top's M9 straps
+join every block strap, the shift constraints are met at the top at SS and
+FF, and the models' slew and load limits were compared with the layout's.
+Mutants 102 and 107 are decided (run 18), the in-flight bound of three is
+in the specification and asserted in every bench run, and every mutant
+proof reruns from `make mutant-proofs`. The worst-path reports cover
+`shift` as well.
 
 Still open:
 
@@ -64,16 +72,37 @@ Still open:
 - The ungated clock taps are buffers, not the planned always-enabled gates,
   because the equivalence check could not settle a routed netlist with those
   gates (`tools/README.rst`).
-- Two mutants survive (102 and 107, control logic) with neither a killing
-  test nor a proof (run 15). Sign-off's mutant table still shows five
-  survivors, because the checker that kills mutant 0 is bound inside the
-  design, which sign-off's bench may not do.
+- This kit streams no layer above M9, so no top fed the block's straps from
+  above. Fed at their ends alone, as the trial top does, the straps would
+  drop far over the 3% (about 94 mV at their middle, an estimate), so a chip
+  must land bumps or a redistribution layer on them, within the 1.32% that
+  the block leaves. No top drop analysis was run.
+- The timing models give every output a 92.16 fF load limit, while at SS
+  the outputs meet their slew limit only up to 28 fF. A top must keep each
+  output's load below 28 fF; the models were not changed.
+- The proofs of mutants 102 and 107 run on the open formal tools, because
+  the equivalence check gave no answer on 102 and takes no assumption for
+  107. The in-flight bound of three is asserted in every bench run but not
+  proved, and sign-off's mutant table still shows five survivors, as sign-off
+  counts them.
 - The drop analysis adds the specified macro powers to the macros' Liberty
   power, 9.2 mW for each register file; the grid passes with that.
 - The SRAM macros have typical timing views only, so every figure on a macro
   path is an estimate.
-- No top has read the views. Pin access by a top router and a top grid's
-  connection to the M9 straps were not tried.
+- No top clock tree was built, and the trial top's GDS went through no DRC
+  or LVS.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 86b7fbc (tag `v1.0.1`), recorded in
+`runs/19-release-1.0.1.rst`. It changes the hand-off views and the checks,
+not the layout. The abstract now opens each pin's layer from the pin to the
+block edge, and the abstract as 1.0 wrote it is kept beside it as
+`achillea_fme_covered.lef`. `make top-trial` lays out, routes and times a
+top from the views, `make mutant-proofs` reruns the mutant proofs, and the
+`flight_bound` assertion holds the design to three blocks in flight. No RTL
+change reaches the netlist, and the routed DEF is byte for byte the one
+that release 1.0's commit 655b32a builds (run 16's layout).
 
 ## Release 1.0
 
@@ -86,7 +115,8 @@ of both modes. `make cell-list` writes the approved cell list for the top.
 
 The project needs the machine's installed tools: `signoff` (the sign-off
 command), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, KLayout, Verilator and `tclsh`. `build/` is
+`tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys with SymbiYosys
+(two mutant proofs) and `tclsh`. `build/` is
 where every result goes.
 
 The test command, which CI runs:
@@ -104,7 +134,10 @@ Other targets:
 | `make final` | the flow from synthesis through routing, the timing ECO, fill and the routed timing report |
 | `make gds` | the GDS merge of the routed layout |
 | `make handoff` | LEF, netlist, SDC of both modes, and timing model and SPEF for each corner |
-| `make check-views` | the timing models against the routed netlist, and the abstract against GDS, netlist and models |
+| `make check-views` | the timing models against the routed netlist, and the abstract against GDS, netlist, models and pin access |
+| `make top-trial` | a top laid out, routed and timed in shift from the views alone |
+| `make top-limits` | the models' slew and load limits tried on the routed block |
+| `make mutant-proofs` | the proofs of the mutants that sign-off's bench leaves alive |
 | `make cell-list` | the approved cell list from the installed Liberty and LEF |
 | `make early` | sign-off's early checks on the placed design |
 | `make check-floorplan` | outline, macros, pins, taps and scan chains |
@@ -113,7 +146,7 @@ Other targets:
 | `make audit` | the instance audit of the routed layout |
 | `make scan-shift`, `make reset-x` | the netlist simulations: shift through every chain, and the four-state reset |
 | `make equiv` | equivalence of the routed netlist with the RTL |
-| `make path-report`, `make clock-regions`, `make clock-picture` | worst paths by group, clk insertion by region, and the clk tree picture |
+| `make path-report`, `make clock-regions`, `make clock-picture` | worst paths by group in both modes, clk insertion by region, and the clk tree picture |
 | `make ir-estimate` | the flow's own static drop estimate |
 | `make signoff` | everything above to GDS and the views, then the whole sign-off command |
 | `make release` | the same with the release bars |
