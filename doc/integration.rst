@@ -111,9 +111,9 @@ strap and out to the north and south edges.
 The kit has no layer above M9 that reaches the GDS. Its technology LEF
 lists V9 and a Pad layer, but the KLayout technology that streams a DEF to
 GDS maps V9 (95/0) and has no entry for Pad, and the DRC deck reads Pad only
-as the enclosure of V9. In this kit a top therefore joins the straps on M9
-at their ends: its own M9 straps, of the block's width and pitch, cross the
-block edge and overlap the end of each strap. The trial top of run 17 joins
+as the enclosure of V9. A top drawn in this kit can therefore join the
+straps only on M9 at their ends: its own M9 straps, of the block's width
+and pitch, cross the block edge and overlap the end of each strap. The trial top of run 17 joins
 all 52 straps so, at both ends, from a ring of M8 and M9 in its margin.
 
 The specification allows a static drop of 3% per rail at full load, with 3
@@ -256,9 +256,10 @@ the limit of its buffer without the port net inside the block (up to 3.27
 fF). At SS the outputs reach their 320 ps slew limit first: every output
 met its limits at 28 fF, ``scan_out[27]`` missed at 32 fF, and
 ``scan_out[5]`` and ``scan_out[15]`` with it at 36 fF. Their buffers are
-of the SRAM flavour. At FF every output met them at 80 fF. A top should keep each output's load
-below 28 fF, as the 4 fF of Port timing does (``make top-limits``, run 17).
-The input slew limits agree with the block's cells.
+of the SRAM flavour. At FF every output met them at 80 fF. A top should
+keep each output's load below 28 fF, as the 4 fF of Port timing does
+(``make top-limits``, run 17). The input slew limits agree with the
+block's cells.
 
 The following were not checked. No top clock tree was built, no top grid
 fed the straps from above M9, and no top GDS went through DRC or LVS. The
