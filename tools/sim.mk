@@ -19,41 +19,56 @@ $(BUILD)/sim/files.f: design.json scripts/file_list.tcl
 # Bench runs with checkers bound inside the design
 # -----------------------------------------------------------------------------
 
-# Sign-off's bench may not reach inside the design, so the stage turnaround
-# and clock gate checkers, bound into the sequencer, the running minimum and
-# the gate cells, run on the simulator alone. Each run of the bench is named
-# test:seed.
-BENCH_RUNS   := workload:1 sizes:2 large:12 edges:3 stream:4 stream:5 registers:6 race:7 \
-                clk_reset:8 bus_reset:9 both_resets:10 scan_mode:11
-BENCH_STARTS := 1 random:1 random:2 random:3 random:4 random:5 random:6 random:7 random:8
-BENCH_SIM     = $(SIM) sim -f $(BUILD)/sim/files.f --timescale 1ns/1ps --threads 1 \
-                --top achillea_fme_tb +period_ns=0.714
-CHECKS_DIR   := $(BUILD)/sim/checks
+# Sign-off's bench may not reach inside the design, so the stage turnaround,
+# clock gate and macro clock checkers, bound into the sequencer, the running
+# minimum, the lanes, the SATD engines and the memory wrappers, run on the
+# simulator alone. Each run of the bench is named test:seed.
+BENCH_RUNS    := workload:1 sizes:2 large:12 edges:3 stream:4 stream:5 registers:6 race:7 \
+                 clk_reset:8 bus_reset:9 both_resets:10 scan_mode:11
+BENCH_STARTS  := 1 random:1 random:2 random:3 random:4 random:5 random:6 random:7 random:8
+BENCH_FLAGS   := --timescale 1ns/1ps --threads 1 --top achillea_fme_tb +period_ns=0.714
+BENCH_SIM      = $(SIM) sim -f $(BUILD)/sim/files.f $(BENCH_FLAGS)
+BENCH_CHECKS  := tb/fme_gated_checks.f
+WRAPPER_BENCH := tb/fme_wrapper_gate.f
+WRAPPER_FLAGS := --timescale 1ns/1ps --threads 1 --top fme_wrapper_gate_tb
+CHECKS_DIR    := $(BUILD)/sim/checks
+CUT_DIR       := $(CHECKS_DIR)/bad/test_enable_cut
 
-# Every run with the bound checkers passes; the workload run gives the
-# largest stage turnaround
-bench-checks: $(BUILD)/sim/files.f tb/fme_bound_checks.f
+# Every run with the bound checkers passes, the scan_mode run once more with
+# scan_en raised together with scan_mode, as in shift, and the memory
+# wrappers alone in every mode. The workload run gives the largest stage
+# turnaround and the macro access shares.
+bench-checks: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH)
 	@mkdir -p $(CHECKS_DIR)
-	@failed=0; for run in $(BENCH_RUNS); do \
-		test=$${run%:*}; seed=$${run#*:}; log=$(CHECKS_DIR)/$$test.$$seed.log; \
-		if $(BENCH_SIM) -F tb/fme_bound_checks.f +test=$$test +seed=$$seed > $$log 2>&1 \
-			&& grep -q '^BENCH PASS' $$log; then echo "PASS  $$test seed $$seed"; \
-		else echo "FAIL  $$test seed $$seed: $$(grep -m1 -E 'BENCH FAIL|rror' $$log)"; failed=1; fi; \
+	@failed=0; for run in $(BENCH_RUNS) scan_mode:11:scan_shift; do \
+		test=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); \
+		extra=$$(echo $$run | cut -s -d: -f3); log=$(CHECKS_DIR)/$$test.$$seed$${extra:+.$$extra}.log; \
+		if $(BENCH_SIM) -F $(BENCH_CHECKS) +test=$$test +seed=$$seed $${extra:++$$extra} > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log; then echo "PASS  $$test seed $$seed$${extra:+ $$extra}"; \
+		else echo "FAIL  $$test seed $$seed$${extra:+ $$extra}: $$(grep -m1 -E 'BENCH FAIL|rror' $$log)"; failed=1; fi; \
 	done; \
+	if $(SIM) sim -F $(WRAPPER_BENCH) $(WRAPPER_FLAGS) > $(CHECKS_DIR)/wrapper_gates.log 2>&1 \
+		&& grep -q '^WRAPPER GATES PASS' $(CHECKS_DIR)/wrapper_gates.log; then echo "PASS  memory wrapper gates"; \
+	else echo "FAIL  memory wrapper gates: $$(grep -m1 -E 'BENCH FAIL|rror' $(CHECKS_DIR)/wrapper_gates.log)"; failed=1; fi; \
 	grep -h '^FIGURE turnaround_cycles' $(CHECKS_DIR)/workload.1.log || { echo "bench-checks: no turnaround figure"; failed=1; }; \
+	test $$(grep -c '^FIGURE macro_access' $(CHECKS_DIR)/workload.1.log) -eq 14 \
+		|| { echo "bench-checks: macro access figures missing"; failed=1; }; \
+	grep -h '^FIGURE macro_access' $(CHECKS_DIR)/workload.1.log; \
 	exit $$failed
 
 # The checkers must fail on a turnaround bound of 2, on the window's read
-# stage held valid, on a descriptor queue head fetched while held, and on
-# stage C winners kept from the flight list
-bench-checks-bad: $(BUILD)/sim/files.f tb/fme_bound_checks.f
+# stage held valid, on a descriptor queue head fetched while held, on stage C
+# winners kept from the flight list, on a macro gate held open, on test
+# enables cut in shift and in the wrapper bench, and on a stray memory
+# wrapper, macro and clock gate
+bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/cases/test_enable_cut.patch
 	@mkdir -p $(CHECKS_DIR)/bad
-	@if $(BENCH_SIM) -F tb/fme_bound_checks.f -F tests/cases/turnaround_limit_tight.f \
+	@if $(BENCH_SIM) -F $(BENCH_CHECKS) -F tests/cases/turnaround_limit_tight.f \
 		+test=workload +seed=1 > $(CHECKS_DIR)/bad/turnaround.log 2>&1; then \
 		echo "bench-checks-bad: the bound of 2 passed"; exit 1; fi
 	@grep -q 'read 4 cycles after the last cost, limit 2' $(CHECKS_DIR)/bad/turnaround.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/turnaround.log; echo "bench-checks-bad: wrong failure for the bound of 2"; exit 1; }
-	@if $(BENCH_SIM) -F tb/fme_bound_checks.f tests/cases/window_read_valid_stuck.sv \
+	@if $(BENCH_SIM) -F $(BENCH_CHECKS) tests/cases/window_read_valid_stuck.sv \
 		+test=workload +seed=1 > $(CHECKS_DIR)/bad/read_valid.log 2>&1; then \
 		echo "bench-checks-bad: the stuck read stage passed"; exit 1; fi
 	@grep -q 'open with no block in flight' $(CHECKS_DIR)/bad/read_valid.log \
@@ -68,7 +83,38 @@ bench-checks-bad: $(BUILD)/sim/files.f tb/fme_bound_checks.f
 		echo "bench-checks-bad: the withheld winners passed"; exit 1; fi
 	@grep -q 'flight_bound: more than 3 blocks in flight' $(CHECKS_DIR)/bad/flight.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/flight.log; echo "bench-checks-bad: wrong failure for the withheld winners"; exit 1; }
-	@echo "bench-checks-bad: the bound of 2, the stuck read stage, the overrun head and the withheld winners fail as they must"
+	@if $(BENCH_SIM) -F $(BENCH_CHECKS) tests/cases/macro_gate_held_open.sv \
+		+test=workload +seed=1 > $(CHECKS_DIR)/bad/gate_open.log 2>&1; then \
+		echo "bench-checks-bad: the open macro gate passed"; exit 1; fi
+	@grep -q 'u_result_queue.u_store.u_write_clock_check: write clock pulsed with no access and scan_en 0' \
+		$(CHECKS_DIR)/bad/gate_open.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/gate_open.log; echo "bench-checks-bad: wrong failure for the open macro gate"; exit 1; }
+	@rm -rf $(CUT_DIR) && mkdir -p $(CUT_DIR)/tests/cases \
+		&& cp -r design.json rtl model tb $(CUT_DIR) && cp tests/cases/fme_model_cases.sv $(CUT_DIR)/tests/cases \
+		&& patch --fuzz=0 -s -p1 -d $(CUT_DIR) < tests/cases/test_enable_cut.patch \
+		&& tclsh scripts/file_list.tcl $(CUT_DIR)/design.json $(abspath $(CUT_DIR)) > $(CUT_DIR)/files.f
+	@if $(SIM) sim -f $(CUT_DIR)/files.f $(BENCH_FLAGS) -F $(BENCH_CHECKS) \
+		+test=scan_mode +seed=11 +scan_shift > $(CHECKS_DIR)/bad/test_enable.log 2>&1; then \
+		echo "bench-checks-bad: the cut test enables passed"; exit 1; fi
+	@grep -q 'u_window.g_buffer\[1\].g_bank\[5\].u_sram.u_clock_check: clock not pulsed while scan_en is 1' \
+		$(CHECKS_DIR)/bad/test_enable.log \
+		&& grep -q 'g_lane\[2\].u_lane.u_rest_gate_check test enable 0 while scan_en is 1' $(CHECKS_DIR)/bad/test_enable.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/test_enable.log; echo "bench-checks-bad: wrong failure for the cut test enables"; exit 1; }
+	@if $(SIM) sim -F $(CUT_DIR)/$(WRAPPER_BENCH) $(WRAPPER_FLAGS) > $(CHECKS_DIR)/bad/wrapper_test_enable.log 2>&1 \
+		&& grep -q '^WRAPPER GATES PASS' $(CHECKS_DIR)/bad/wrapper_test_enable.log; then \
+		echo "bench-checks-bad: the cut test enable passed the wrapper bench"; exit 1; fi
+	@grep -q 'u_sram_256x64.u_clock_check: clock not pulsed while scan_en is 1' $(CHECKS_DIR)/bad/wrapper_test_enable.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/wrapper_test_enable.log; echo "bench-checks-bad: wrong failure of the wrapper bench"; exit 1; }
+	@if $(BENCH_SIM) --top stray_macro_wrapper -F $(BENCH_CHECKS) tests/cases/stray_macro_wrapper.sv \
+		+test=workload +seed=1 > $(CHECKS_DIR)/bad/stray.log 2>&1; then \
+		echo "bench-checks-bad: the stray memories and gate passed"; exit 1; fi
+	@grep -q ' outside: 1 macro clock gates checked, 0 expected' $(CHECKS_DIR)/bad/stray.log \
+		&& grep -q ' 39 macro clock gates checked, 38 expected' $(CHECKS_DIR)/bad/stray.log \
+		&& grep -q ' 40 macro clock pins in the design, 39 checked' $(CHECKS_DIR)/bad/stray.log \
+		&& grep -q ' 46 clock gates in the design, 45 checked' $(CHECKS_DIR)/bad/stray.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/stray.log; echo "bench-checks-bad: wrong failure for the stray memories and gate"; exit 1; }
+	@echo "bench-checks-bad: the bound of 2, the stuck read stage, the overrun head, the withheld winners," \
+		"the open macro gate, the cut test enables, in both benches, and the stray memories and gate fail as they must"
 
 # Every run from an all-ones and from eight random two-state starts of the
 # design passes, assertions included
