@@ -35,15 +35,25 @@ proc is_tree_buffer {inst} {
     expr {[lsearch -exact $::clock_buffers $master] >= 0 || $master eq $::clock_root_buffer}
 }
 
+proc macro_clock_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # -----------------------------------------------------------------------------
-# Macro clock pins held out of the tree
+# Macro gates held out of the tree
 # -----------------------------------------------------------------------------
 
-# The tree builder would put the macros on a tree of their own and clock them
-# well ahead of the registers. Their pins are taken off clk here and joined to
-# the register tree once it is built.
+# Each macro clock pin has a gate of its own from the RTL. The tree builder
+# would hang these gates on the trunk, like the lane gates, and clock the
+# macros well ahead of the registers. They are taken off clk here and joined
+# to the register tree once it is built.
 set clock_net [$block findNet clk]
-set macro_clock_pins {}
+set macro_gates {}
 set ungated_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -51,15 +61,17 @@ foreach iterm [$clock_net getITerms] {
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
+        error "cts: macro clock pin [$inst getName]/[[$iterm getMTerm] getName] has no gate"
+    } elseif {[is_clock_gate $inst] && [macro_clock_pin $inst] ne "NULL"} {
+        lappend macro_gates $inst
     } elseif {![is_clock_gate $inst]} {
         lappend ungated_pins $iterm
     }
 }
-foreach iterm $macro_clock_pins {
-    $iterm disconnect
+foreach gate $macro_gates {
+    [$gate findITerm CLK] disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins held out of the tree"
+puts "cts: [llength $macro_gates] macro clock gates held out of the tree"
 
 # -----------------------------------------------------------------------------
 # Buffers at the ungated taps
@@ -170,7 +182,7 @@ foreach iterm $ungated_pins group $groups {
 # Placement leaves these gates near their enable logic. Each moves to the
 # middle of its own registers, where the trunk ends.
 foreach inst [$block getInsts] {
-    if {![is_clock_gate $inst] || [string match clock_tap_* [$inst getName]]} {
+    if {![is_clock_gate $inst] || [lsearch -exact $macro_gates $inst] >= 0} {
         continue
     }
     set sum_x 0
@@ -263,13 +275,13 @@ while {[llength $pending] > 0} {
 }
 puts "cts: [llength $leaf_buffers] leaf buffers on the ungated tree"
 
-# Each macro pin gets a buffer beside it, fed from the net that feeds the
-# nearest ungated leaf buffer. The pin (about 25 fF) loads its buffer about as
+# Each macro gate stands beside its pin, fed from the net that feeds the
+# nearest ungated leaf buffer. The pin (about 25 fF) loads its gate about as
 # a register cluster loads a leaf, so it is clocked at the registers' depth.
-set macro_master [$db findMaster $macro_clock_buffer]
+set macro_gate_master [$db findMaster $macro_clock_gate]
 set reach [expr {$macro_clock_reach * $dbu}]
-set macro_index 0
-foreach iterm $macro_clock_pins {
+foreach gate $macro_gates {
+    set iterm [macro_clock_pin $gate]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -287,26 +299,19 @@ foreach iterm $macro_clock_pins {
     if {$best eq "NULL" || $best_distance > $reach} {
         error "cts: no ungated leaf buffer within reach of $pin_name"
     }
-    set feed [[$best findITerm A] getNet]
-
-    set name clock_macro_[incr macro_index]
-    set buffer [odb::dbInst_create $block $macro_master $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    $gate swapMaster $macro_gate_master
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
 
     # Beside the pin, outside the macro's own edge
     set macro_box [[$iterm getInst] getBBox]
-    set buffer_x $pin_x
+    set gate_x $pin_x
     if {$pin_x <= [$macro_box xMin]} {
-        set buffer_x [expr {[$macro_box xMin] - 2 * $dbu}]
+        set gate_x [expr {[$macro_box xMin] - 2 * $dbu}]
     } elseif {$pin_x >= [$macro_box xMax]} {
-        set buffer_x [expr {[$macro_box xMax] + $dbu}]
+        set gate_x [expr {[$macro_box xMax] + $dbu}]
     }
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
     puts [format "cts: %-58s beside %-36s %6.1f um" $pin_name [$best getName] [microns $best_distance]]
 }
 detailed_placement

@@ -171,9 +171,10 @@ set clock_buffer_reach  150
 set clock_tap_groups    10
 set clock_tap_buffer    BUFx4_ASAP7_75t_L
 
-# Each macro clock pin gets its own buffer, at the depth of the nearest
-# ungated leaf buffer, which must lie within macro_clock_reach (um)
-set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+# Each macro clock pin's gate is fed at the depth of the nearest ungated
+# leaf buffer, which must lie within macro_clock_reach (um), and takes a
+# drive near that of a leaf buffer
+set macro_clock_gate    ICGx4_ASAP7_75t_L
 set macro_clock_reach   60.0
 
 # Trunk nets, from the root to the gates, at double width and spacing

@@ -109,6 +109,7 @@ set groups {
     input        "input (from a port)"
     output       "output (to a port)"
     to_macro     "register to macro (capture at a macro pin)"
+    to_gate      "register to clock gate enable"
     from_macro   "macro to register (launch at a macro)"
     register     "register to register"
 }
@@ -118,6 +119,7 @@ set group_queries [dict create \
     input      [list [list -from $data_inputs]] \
     output     [list [list -to [all_outputs]]] \
     to_macro   [list [list -from [concat $registers $memories] -to $memories]] \
+    to_gate    [list [list -from $registers -to $gates]] \
     from_macro [list [list -from $memories -to $capture_cells]] \
     register   [list [list -from $registers -to $capture_cells]]]
 
@@ -125,8 +127,12 @@ proc pin_kind {pin} {
     if {[get_property $pin is_port]} {
         return port
     }
-    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory]} {
         return macro
+    }
+    if {[get_property $cell is_clock_gate]} {
+        return gate
     }
     return register
 }
@@ -148,6 +154,9 @@ proc path_group {path} {
     }
     if {$end eq "macro"} {
         return to_macro
+    }
+    if {$end eq "gate"} {
+        return to_gate
     }
     if {$start eq "macro"} {
         return from_macro
