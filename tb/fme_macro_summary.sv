@@ -28,6 +28,9 @@ module fme_macro_summary
     OUTSIDE:      0
   };
 
+  // Original tile and table gates
+  localparam int REGISTER_GATES = 2;
+
   always_comb begin
     scan_en_level   = scan_en;
     scan_mode_level = scan_mode;
@@ -57,9 +60,13 @@ module fme_macro_summary
     if (macro_pins != checked) begin
       fme_bench_trace::fail($sformatf("%0d macro clock pins in the design, %0d checked", macro_pins, checked));
     end
-    if (gate_cells != checked + fme_bench_trace::gate_count) begin
+    if (register_gates != REGISTER_GATES) begin
+      fme_bench_trace::fail($sformatf("%0d register clock gates checked, %0d expected",
+                                      register_gates, REGISTER_GATES));
+    end
+    if (gate_cells != checked + fme_bench_trace::gate_count + register_gates) begin
       fme_bench_trace::fail($sformatf("%0d clock gates in the design, %0d checked",
-                                      gate_cells, checked + fme_bench_trace::gate_count));
+                                      gate_cells, checked + fme_bench_trace::gate_count + register_gates));
     end
   end
 

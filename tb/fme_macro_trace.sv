@@ -67,6 +67,7 @@ package fme_macro_trace;
   int pins_checked [GROUPS] = '{default: 0};
   int macro_pins            = 0;
   int gate_cells            = 0;
+  int register_gates        = 0;
 
   // ---------------------------------------------------------------------------
   // Design pins and reset, as the summary sees them
