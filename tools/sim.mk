@@ -58,7 +58,8 @@ bench-checks: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH)
 
 # The checkers must fail on a turnaround bound of 2, on the window's read
 # stage held valid, on a descriptor queue head fetched while held, on stage C
-# winners kept from the flight list, on a macro gate held open, on test
+# winners kept from the flight list, on a macro gate and the table gate held
+# open, on test
 # enables cut in shift and in the wrapper bench, and on a stray memory
 # wrapper, macro and clock gate
 bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/cases/test_enable_cut.patch
@@ -89,6 +90,12 @@ bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/ca
 	@grep -q 'u_result_queue.u_store.u_write_clock_check: write clock pulsed with no access and scan_en 0' \
 		$(CHECKS_DIR)/bad/gate_open.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/gate_open.log; echo "bench-checks-bad: wrong failure for the open macro gate"; exit 1; }
+	@if $(BENCH_SIM) -F $(BENCH_CHECKS) tests/cases/table_gate_held_open.sv \
+		+test=workload +seed=1 > $(CHECKS_DIR)/bad/table_gate.log 2>&1; then \
+		echo "bench-checks-bad: the open table gate passed"; exit 1; fi
+	@grep -q 'u_ctrl.u_table.u_table_gate_check: clock pulsed with no load, reset or scan_en' \
+		$(CHECKS_DIR)/bad/table_gate.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/table_gate.log; echo "bench-checks-bad: wrong failure for the open table gate"; exit 1; }
 	@rm -rf $(CUT_DIR) && mkdir -p $(CUT_DIR)/tests/cases \
 		&& cp -r design.json rtl model tb $(CUT_DIR) && cp tests/cases/fme_model_cases.sv $(CUT_DIR)/tests/cases \
 		&& patch --fuzz=0 -s -p1 -d $(CUT_DIR) < tests/cases/test_enable_cut.patch \
@@ -111,10 +118,10 @@ bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/ca
 	@grep -q ' outside: 1 macro clock gates checked, 0 expected' $(CHECKS_DIR)/bad/stray.log \
 		&& grep -q ' 39 macro clock gates checked, 38 expected' $(CHECKS_DIR)/bad/stray.log \
 		&& grep -q ' 40 macro clock pins in the design, 39 checked' $(CHECKS_DIR)/bad/stray.log \
-		&& grep -q ' 46 clock gates in the design, 45 checked' $(CHECKS_DIR)/bad/stray.log \
+		&& grep -q ' 48 clock gates in the design, 47 checked' $(CHECKS_DIR)/bad/stray.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/stray.log; echo "bench-checks-bad: wrong failure for the stray memories and gate"; exit 1; }
 	@echo "bench-checks-bad: the bound of 2, the stuck read stage, the overrun head, the withheld winners," \
-		"the open macro gate, the cut test enables, in both benches, and the stray memories and gate fail as they must"
+		"the open macro gate, the open table gate, the cut test enables, in both benches, and the stray memories and gate fail as they must"
 
 # Every run from an all-ones and from eight random two-state starts of the
 # design passes, assertions included
