@@ -45,13 +45,13 @@ proc macro_clock_pin {gate} {
 }
 
 # -----------------------------------------------------------------------------
-# Macro gates held out of the tree
+# Macro gates beside their pins
 # -----------------------------------------------------------------------------
 
-# Each macro clock pin has a gate of its own from the RTL. The tree builder
-# would hang these gates on the trunk, like the lane gates, and clock the
-# macros well ahead of the registers. They are taken off clk here and joined
-# to the register tree once it is built.
+# Each macro clock pin has a gate of its own from the RTL. A gate hangs on
+# the trunk like the lane gates, and its delay of about 60 ps stands in for
+# the tap buffer and leaves of the registers, so it is placed beside its
+# macro pin, outside the macro's edge.
 set clock_net [$block findNet clk]
 set macro_gates {}
 set ungated_pins {}
@@ -68,17 +68,32 @@ foreach iterm [$clock_net getITerms] {
         lappend ungated_pins $iterm
     }
 }
+
+set macro_gate_master [$db findMaster $macro_clock_gate]
 foreach gate $macro_gates {
-    [$gate findITerm CLK] disconnect
+    set iterm [macro_clock_pin $gate]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [[$iterm getInst] getBBox]
+    set gate_x $pin_x
+    if {$pin_x <= [$macro_box xMin]} {
+        set gate_x [expr {[$macro_box xMin] - 2 * $dbu}]
+    } elseif {$pin_x >= [$macro_box xMax]} {
+        set gate_x [expr {[$macro_box xMax] + $dbu}]
+    }
+    $gate swapMaster $macro_gate_master
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
 }
-puts "cts: [llength $macro_gates] macro clock gates held out of the tree"
+puts "cts: [llength $macro_gates] macro clock gates beside their pins"
 
 # -----------------------------------------------------------------------------
 # Buffers at the ungated taps
 # -----------------------------------------------------------------------------
 
-# Every register sees one cell between the trunk and its leaves. The lane and
-# SATD registers have their gates from the RTL. The others are grouped by
+# Every register sees one cell between the trunk and its leaves. The lane,
+# SATD, original tile and table registers have their gates from the RTL. The others are grouped by
 # location (k-means, seeded from the points furthest from the clock pin and
 # from each other) and each group hangs on a buffer. Always-enabled gates
 # served here first, but their latches have no partner in the RTL, and the
@@ -176,10 +191,10 @@ foreach iterm $ungated_pins group $groups {
 }
 
 # -----------------------------------------------------------------------------
-# Lane and SATD gates at their taps
+# Register gates at their taps
 # -----------------------------------------------------------------------------
 
-# Placement leaves these gates near their enable logic. Each moves to the
+# Placement leaves the register gates near their enable logic. Each moves to the
 # middle of its own registers, where the trunk ends.
 foreach inst [$block getInsts] {
     if {![is_clock_gate $inst] || [lsearch -exact $macro_gates $inst] >= 0} {
@@ -208,8 +223,8 @@ detailed_placement
 # Clock tree synthesis
 # -----------------------------------------------------------------------------
 
-# Copies of the gates would break the one-to-one match of the lane and SATD
-# gates with the RTL, so none are made
+# Copies of the gates would break the one-to-one match of the gates with the
+# RTL, so none are made
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
@@ -226,7 +241,7 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 
 # The rule goes on every clk net from the port through tree buffers, up to
-# the lane and SATD gates' clock pins. The tap buffers are tree buffers too,
+# the gates' clock pins. The tap buffers are tree buffers too,
 # so the ungated tree below them takes the rule as well (317 nets in run 13).
 create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
 set trunk_nets {}
@@ -247,73 +262,6 @@ foreach net $trunk_nets {
 }
 puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
 
-# -----------------------------------------------------------------------------
-# Macro clock pins joined to the register tree
-# -----------------------------------------------------------------------------
-
-# Leaf buffers of the ungated tree: buffers behind the tap buffers that drive
-# register clock pins
-set leaf_buffers {}
-set pending $tap_nets
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_tree_buffer $inst]} {
-            continue
-        }
-        set next [output_net $inst]
-        lappend pending $next
-        foreach load [$next getITerms] {
-            if {[$load isInputSignal] && ![is_tree_buffer [$load getInst]]} {
-                lappend leaf_buffers $inst
-                break
-            }
-        }
-    }
-}
-puts "cts: [llength $leaf_buffers] leaf buffers on the ungated tree"
-
-# Each macro gate stands beside its pin, fed from the net that feeds the
-# nearest ungated leaf buffer. The pin (about 25 fF) loads its gate about as
-# a register cluster loads a leaf, so it is clocked at the registers' depth.
-set macro_gate_master [$db findMaster $macro_clock_gate]
-set reach [expr {$macro_clock_reach * $dbu}]
-foreach gate $macro_gates {
-    set iterm [macro_clock_pin $gate]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best NULL
-    set best_distance 0
-    foreach leaf $leaf_buffers {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$best eq "NULL" || $best_distance > $reach} {
-        error "cts: no ungated leaf buffer within reach of $pin_name"
-    }
-    $gate swapMaster $macro_gate_master
-    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
-
-    # Beside the pin, outside the macro's own edge
-    set macro_box [[$iterm getInst] getBBox]
-    set gate_x $pin_x
-    if {$pin_x <= [$macro_box xMin]} {
-        set gate_x [expr {[$macro_box xMin] - 2 * $dbu}]
-    } elseif {$pin_x >= [$macro_box xMax]} {
-        set gate_x [expr {[$macro_box xMax] + $dbu}]
-    }
-    $gate setLocation $gate_x $pin_y
-    $gate setPlacementStatus PLACED
-    puts [format "cts: %-58s beside %-36s %6.1f um" $pin_name [$best getName] [microns $best_distance]]
-}
 detailed_placement
 
 # -----------------------------------------------------------------------------

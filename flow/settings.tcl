@@ -149,6 +149,10 @@ set eco_hold_margin     8
 # buffer at its pin after hold repair
 set hold_setup_reserve  60
 
+# Setup slack (ps) at SS under which an endpoint's path gives up a hold
+# buffer that the routed arrivals no longer need
+set eco_setup_margin    5
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -171,11 +175,9 @@ set clock_buffer_reach  150
 set clock_tap_groups    10
 set clock_tap_buffer    BUFx4_ASAP7_75t_L
 
-# Each macro clock pin's gate is fed at the depth of the nearest ungated
-# leaf buffer, which must lie within macro_clock_reach (um), and takes a
-# drive near that of a leaf buffer
+# Each macro clock pin's gate stands beside its pin and hangs on the trunk,
+# with the drive of a leaf buffer for the pin's 25 fF
 set macro_clock_gate    ICGx4_ASAP7_75t_L
-set macro_clock_reach   60.0
 
 # Trunk nets, from the root to the gates, at double width and spacing
 set clock_trunk_layers  M6:M7
