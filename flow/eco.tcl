@@ -81,6 +81,46 @@ dict for {name entry} $hold_left {
 puts "eco: [dict size $hold_left] endpoints under the hold margin got $hold_buffers buffers at their pins"
 set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 
+# -----------------------------------------------------------------------------
+# Hold buffers on late paths
+# -----------------------------------------------------------------------------
+
+# Hold buffers placed after the clock tree, on estimated wires, can outlast
+# their need once the routed arrivals are known. Where an endpoint is still
+# within the setup margin at SS, one hold buffer on its path comes out if
+# every path through the buffer keeps the hold margin, with the buffer's own
+# delay taken off, at both corners.
+set removed_buffers {}
+set merged_nets {}
+foreach path [find_timing_paths -corner ss -path_delay max -slack_max $eco_setup_margin \
+        -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {[get_property $inst ref_name] ne "BUFx2_ASAP7_75t_SRAM" || $name in $removed_buffers} {
+            continue
+        }
+        set input [get_pins $name/A]
+        set delay 0.0
+        foreach edge {rise fall} {
+            set delay [expr {max($delay, [get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+        }
+        set hold [get_property $pin slack_min]
+        if {$hold - $delay * 1.2 < $eco_hold_margin} {
+            continue
+        }
+        lappend merged_nets [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $pin]]
+        lappend removed_buffers $name
+        remove_buffers $inst
+        break
+    }
+}
+puts "eco: [llength $removed_buffers] hold buffers taken off paths within the setup margin"
+
 # Only new and resized cells may move in legalization
 set changed {}
 set locked {}
@@ -97,7 +137,7 @@ foreach inst [$block getInsts] {
 
 # Extraction drops the router's patches from the database in memory, so an
 # unchanged layout is passed on as the routed files themselves
-if {[llength $changed] == 0} {
+if {[llength $changed] == 0 && [llength $removed_buffers] == 0} {
     puts "eco: nothing to repair on extracted wires, routed layout kept"
     file copy -force $results_dir/route.odb $results_dir/eco.odb
     file copy -force $results_dir/route.def $results_dir/eco.def
@@ -123,6 +163,13 @@ foreach inst $changed {
             odb::dbWire_destroy $wire
             incr rerouted
         }
+    }
+}
+foreach name [lsort -unique $merged_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
 }
 puts "eco: wires of $rerouted nets removed for rerouting"
