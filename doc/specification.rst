@@ -423,6 +423,48 @@ A word holds six samples, sample ``e`` in bits ``10e + 9`` to ``10e``; bits
 words, which lie in four different banks. The design never reads a 1R1W
 entry in the cycle it is written.
 
+Each macro clock pin runs only in the cycles in which its port is read or
+written. The kit's macro views charge every clock edge whether or not the
+macro is enabled, about 3.8 mW a pin at 1.40 GHz, so with free-running clocks
+the 38 clock pins would take about 148 mW on the workload. Each SRAM wrapper
+therefore feeds its macro's clock through a clock gate enabled by the chip
+enable, and each register-file wrapper has a gate on the read clock, enabled
+by the read enable, and one on the write clock, enabled by the write enable.
+The gate enables are the macro enables themselves, so a macro's data, enable
+and clock timing all start from the same registers. A read of a gated macro
+holds the last word read, where a free-running macro reads unknown data in
+a cycle without a read. The four-state bench runs of release 1.0, with free
+running macro clocks, show that the design uses read data only after a
+read.
+
+The share of the clock cycles in which each group is read or written in the
+workload run is given below (``make bench-checks``, 35,275 cycles from the
+release of reset). A window bank is read in about one cycle in seven, since
+a row read touches three or four of the eight banks of one buffer. The
+queues are touched once a block.
+
+================ ======= ========================= ==================
+Group            Port    Cycles with an access     Mean share a macro
+================ ======= ========================= ==================
+Window, buffer 0 read    9,600                     13.6%
+Window, buffer 0 write   1,536                     1.1%
+Window, buffer 1 read    9,600                     13.6%
+Window, buffer 1 write   1,536                     1.1%
+Original         read    1,536                     1.5%
+Original         write   2,816                     1.3%
+Coefficients     read    2,176                     3.1%
+Coefficients     write   288                       0.2%
+H-to-V           read    10,880                    30.8%
+H-to-V           write   5,440                     14.7%
+Descriptor queue read    64                        0.2%
+Descriptor queue write   64                        0.2%
+Result queue     read    64                        0.2%
+Result queue     write   64                        0.2%
+================ ======= ========================= ==================
+
+Gating each bank on its own meets timing with room to spare (the macro gate
+enables have at least 95 ps of setup slack at SS), so no group gate is used.
+
 Clocks, resets and crossings
 ============================
 
@@ -446,9 +488,10 @@ logic then accepts an address phase in the first cycle after the release.
 
 All other flops take their domain's reset synchronously, so that every flop
 but the reset synchronizers can be a scan flop. While the clk reset is active,
-every clock gate is forced open, so gated registers see reset edges however
-their enables power up. ``scan_mode`` holds both internal resets inactive and
-the SRAM enables off.
+every register clock gate is forced open, so gated registers see reset edges
+however their enables power up. The macro gates open only for an access,
+which the reset holds off. ``scan_mode`` holds both internal resets inactive
+and the SRAM enables off.
 
 The minimum lengths of the interface document follow from these paths.
 ``rst_n`` needs two edges in the synchronizer, at least four edges of
@@ -479,7 +522,8 @@ the height of its band, chain 1 lowest.
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1,
 ``scan_mode`` holds the resets inactive and the SRAM enables off, and
 ``scan_en`` is the test enable of every clock gate. In ``func`` both are 0.
-Each lane and each SATD engine has its own clock gate.
+In shift the macro gates therefore open every cycle while the macro enables
+stay off.
 
 Floorplan
 =========
@@ -540,17 +584,26 @@ Clock tree and power grid
 =========================
 
 ``clk`` enters at the south-east corner. Clock buffers and gates are LVT.
-Every register sees exactly one cell at its tap. The lane and SATD gates
-stand among their own registers, and the ungated registers form ten groups
-by location, each behind a tap buffer (``BUFx4`` at first, sized by the tree
-builder). The tree builder balances the taps and their leaves. Every clk
-net from the port through tree buffers, the ungated tree below the tap
-buffers included, is routed at double width and spacing. Always-enabled gates stood at the ungated taps first, but a routed
+Every register sees exactly one cell at its tap. The register gates (four
+lanes, two SATD engines, the original tiles of the cost unit and the rate
+and lambda tables) stand among their own registers, and the ungated
+registers form ten groups by location, each behind a tap buffer (``BUFx4``
+at first, sized by the tree builder). The tree builder balances the taps
+and their leaves. Every clk net from the port through tree buffers, the
+ungated tree below the tap buffers included, is routed at double width and
+spacing. Always-enabled gates stood at the ungated taps first, but a routed
 netlist with them could not be proved equal to the RTL, because their
-latches have no partner there. The SRAM and register-file clock
-pins are taken off the clock before the tree is built, and each is then fed
-by a buffer beside its pin from the ungated net whose arrival best matches
-the registers'. ``hclk`` has a small tree in the east.
+latches have no partner there.
+
+Each macro clock pin has its own gate from the RTL, 38 in all (one per SRAM,
+a read and a write gate per register file). Each macro gate is placed beside
+its pin as an ``ICGx4`` before the tree is built and hangs on the trunk like
+the register gates and tap buffers. The gate's delay of about 60 ps then
+stands in for the tap buffer and leaves that the registers see, so the
+macros are clocked at the registers' depth. Fed instead from the ungated
+leaf nets, as the macro clock buffers of release 1.0 were, the gates put
+the latest macro pin 53 ps after the mean register and the skew at 64.5 ps.
+``hclk`` has a small tree in the east.
 
 The insertion budget at the slow corner is 30 ps at the root, 150 ps on the
 trunk, 60 ps in the gate and 115 ps in the leaves, 355 ps in all against the
