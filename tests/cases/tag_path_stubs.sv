@@ -1,5 +1,5 @@
 // =============================================================================
-// tag_path_stubs.sv   Rate and running minimum as bare ports
+// tag_path_stubs.sv   Rate, running minimum and tile gate stand-ins
 // =============================================================================
 
 // Both units read only registers that the relation of tag_path_miter.sv
@@ -65,4 +65,17 @@ module fme_satd
   output logic                  out_valid,
   output logic [SAMPLE_W+6:0]   out_satd
 );
+endmodule
+
+// The original tile registers keep their own load enable behind the tile
+// gate, so a clock that runs every cycle gives them the same contents
+module fme_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  assign gclk = clk;
+
 endmodule
