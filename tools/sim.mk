@@ -59,7 +59,7 @@ bench-checks: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH)
 # The checkers must fail on a turnaround bound of 2, on the window's read
 # stage held valid, on a descriptor queue head fetched while held, on stage C
 # winners kept from the flight list, on a macro gate and the table gate held
-# open, on test
+# open, on sign-off's surviving mutants 2 and 13 of release 1.1, on test
 # enables cut in shift and in the wrapper bench, and on a stray memory
 # wrapper, macro and clock gate
 bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/cases/test_enable_cut.patch
@@ -96,6 +96,20 @@ bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/ca
 	@grep -q 'u_ctrl.u_table.u_table_gate_check: clock pulsed with no load, reset or scan_en' \
 		$(CHECKS_DIR)/bad/table_gate.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/table_gate.log; echo "bench-checks-bad: wrong failure for the open table gate"; exit 1; }
+	@for mutant in 2 13; do dir=$(CHECKS_DIR)/bad/mutant_$$mutant; \
+		rm -rf $$dir && mkdir -p $$dir/tests/cases \
+		&& cp -r design.json rtl model tb $$dir && cp tests/cases/fme_model_cases.sv $$dir/tests/cases \
+		&& patch --fuzz=0 -s -p1 -d $$dir < tests/cases/mutant_$$mutant.patch \
+		&& tclsh scripts/file_list.tcl $$dir/design.json $(abspath $(CHECKS_DIR))/bad/mutant_$$mutant > $$dir/files.f \
+		|| exit 1; \
+		if $(SIM) sim -f $$dir/files.f $(BENCH_FLAGS) -F $(BENCH_CHECKS) +test=workload +seed=1 \
+			> $(CHECKS_DIR)/bad/mutant_$$mutant.log 2>&1; then \
+			echo "bench-checks-bad: mutant $$mutant passed"; exit 1; fi; \
+	done
+	@grep -q 'u_result_queue.u_count_check: count 1, holding 0' $(CHECKS_DIR)/bad/mutant_2.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/mutant_2.log; echo "bench-checks-bad: wrong failure for mutant 2"; exit 1; }
+	@grep -q 'u_coef.u_v_tap_check: taps changed with no read' $(CHECKS_DIR)/bad/mutant_13.log \
+		|| { tail -5 $(CHECKS_DIR)/bad/mutant_13.log; echo "bench-checks-bad: wrong failure for mutant 13"; exit 1; }
 	@rm -rf $(CUT_DIR) && mkdir -p $(CUT_DIR)/tests/cases \
 		&& cp -r design.json rtl model tb $(CUT_DIR) && cp tests/cases/fme_model_cases.sv $(CUT_DIR)/tests/cases \
 		&& patch --fuzz=0 -s -p1 -d $(CUT_DIR) < tests/cases/test_enable_cut.patch \
@@ -121,7 +135,7 @@ bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/ca
 		&& grep -q ' 48 clock gates in the design, 47 checked' $(CHECKS_DIR)/bad/stray.log \
 		|| { tail -5 $(CHECKS_DIR)/bad/stray.log; echo "bench-checks-bad: wrong failure for the stray memories and gate"; exit 1; }
 	@echo "bench-checks-bad: the bound of 2, the stuck read stage, the overrun head, the withheld winners," \
-		"the open macro gate, the open table gate, the cut test enables, in both benches, and the stray memories and gate fail as they must"
+		"the open macro gate, the open table gate, mutants 2 and 13, the cut test enables, in both benches, and the stray memories and gate fail as they must"
 
 # Every run from an all-ones and from eight random two-state starts of the
 # design passes, assertions included
