@@ -88,8 +88,8 @@ set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 # Hold buffers placed after the clock tree, on estimated wires, can outlast
 # their need once the routed arrivals are known. Where an endpoint is still
 # within the setup margin at SS, one hold buffer on its path comes out if
-# every path through the buffer keeps the hold margin, with the buffer's own
-# delay taken off, at both corners.
+# every path through the buffer keeps the hold margin at both corners, with
+# its own delay and a fifth more for the rerouted net taken off.
 set removed_buffers {}
 set merged_nets {}
 foreach path [find_timing_paths -corner ss -path_delay max -slack_max $eco_setup_margin \
