@@ -161,7 +161,8 @@ ABSTRACT_CHECK = klayout -zz -r scripts/check_abstract.py -rd settings=flow/sett
 	-rd gds=$(HANDOFF)/achillea_fme.gds -rd models="$(addprefix $(HANDOFF)/achillea_fme_,ss.lib tt.lib ff.lib)"
 
 # The timing model of each corner against the routed netlist and SPEF, both
-# in a top, and the abstract against the GDS, the netlist and the models
+# in a top, its load limits also against the routed block in OpenROAD, and
+# the abstract against the GDS, the netlist and the models
 check-views: $(VIEW_TIMING) $(HANDOFF_VIEWS)
 	@tclsh scripts/check_model.tcl $(VIEW_TIMING) > $(VIEW_CHECK)/model.log; model=$$?; \
 	$(ABSTRACT_CHECK) -rd lef=$(HANDOFF)/achillea_fme.lef -rd netlist=$(HANDOFF)/achillea_fme.v \
@@ -172,6 +173,9 @@ check-views: $(VIEW_TIMING) $(HANDOFF_VIEWS)
 $(VIEW_CHECK)/bad/achillea_fme_ss.lib: $(HANDOFF)/achillea_fme_ss.lib tests/cases/model_arc_changed.tcl
 	tclsh tests/cases/model_arc_changed.tcl $< $@
 
+$(VIEW_CHECK)/bad/achillea_fme_limits_ss.lib: $(HANDOFF)/achillea_fme_ss.lib tests/cases/model_limits_raised.tcl
+	tclsh tests/cases/model_limits_raised.tcl $< $@
+
 $(VIEW_CHECK)/bad/achillea_fme.lef: $(HANDOFF)/achillea_fme.lef tests/cases/abstract_pin_moved.tcl
 	tclsh tests/cases/abstract_pin_moved.tcl $< $@
 
@@ -181,16 +185,30 @@ $(VIEW_CHECK)/bad/achillea_fme_covered_pin.lef: $(HANDOFF)/achillea_fme.lef test
 $(VIEW_CHECK)/bad/achillea_fme.v: $(HANDOFF)/achillea_fme.v tests/cases/netlist_port_missing.tcl
 	tclsh tests/cases/netlist_port_missing.tcl $< $@
 
-# The checks must fail on a model with one output arc 40 ps late, an abstract
-# with a pin moved off its GDS shape, one with a pin under an obstruction and
-# a netlist without a port
-check-views-bad: $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv \
+# The checks must fail on a model with one output arc 40 ps late, one with an
+# output load limit and an input slew limit over the layout's (the load in
+# both timers), an abstract with a pin moved off its GDS shape, one with a
+# pin under an obstruction and a netlist without a port
+check-views-bad: $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv $(VIEW_CHECK)/loads_ss.tsv \
+		$(VIEW_CHECK)/bad/model_limits_ss.tsv $(VIEW_CHECK)/bad/loads_limits_ss.tsv \
 		$(VIEW_CHECK)/bad/achillea_fme.lef $(VIEW_CHECK)/bad/achillea_fme_covered_pin.lef \
 		$(VIEW_CHECK)/bad/achillea_fme.v $(HANDOFF_VIEWS)
-	@if tclsh scripts/check_model.tcl $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv > $(VIEW_CHECK)/bad/model.log; then \
+	@if tclsh scripts/check_model.tcl $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv $(VIEW_CHECK)/loads_ss.tsv \
+		> $(VIEW_CHECK)/bad/model.log; then \
 		cat $(VIEW_CHECK)/bad/model.log; echo "check-views-bad: the changed arc passed"; exit 1; fi
 	@grep -q '^FAIL  ss:queue_out:late .* at res_data\[8\] .*the model reads later$$' $(VIEW_CHECK)/bad/model.log \
 		|| { cat $(VIEW_CHECK)/bad/model.log; echo "check-views-bad: wrong failure for the changed arc"; exit 1; }
+	@if tclsh scripts/check_model.tcl $(VIEW_CHECK)/bad/model_limits_ss.tsv $(VIEW_CHECK)/layout_ss.tsv \
+		$(VIEW_CHECK)/bad/loads_limits_ss.tsv > $(VIEW_CHECK)/bad/model_limits.log; then \
+		cat $(VIEW_CHECK)/bad/model_limits.log; echo "check-views-bad: the raised limits passed"; exit 1; fi
+	@grep -q '^FAIL  ss:output_load .*1 of 174 outputs over the layout.s figure, first scan_out\[27\] (model 92.16 fF, layout ' \
+		$(VIEW_CHECK)/bad/model_limits.log \
+		&& grep -q '^FAIL  ss:input_slew .*1 of [0-9]* inputs over the layout.s figure, first desc_valid (model 340.00 ps, layout ' \
+		$(VIEW_CHECK)/bad/model_limits.log \
+		&& grep -q '^FAIL  ss:output_load_openroad .*1 of 174 outputs over a limit at the model.s load, first scan_out\[27\] (92.16 fF, slew slack -' \
+		$(VIEW_CHECK)/bad/model_limits.log \
+		&& test $$(grep -c '^FAIL' $(VIEW_CHECK)/bad/model_limits.log) -eq 3 \
+		|| { cat $(VIEW_CHECK)/bad/model_limits.log; echo "check-views-bad: wrong failure for the raised limits"; exit 1; }
 	@if $(ABSTRACT_CHECK) -rd lef=$(VIEW_CHECK)/bad/achillea_fme.lef -rd netlist=$(HANDOFF)/achillea_fme.v \
 		> $(VIEW_CHECK)/bad/pin.log 2>&1; then \
 		cat $(VIEW_CHECK)/bad/pin.log; echo "check-views-bad: the moved pin passed"; exit 1; fi
@@ -207,4 +225,4 @@ check-views-bad: $(VIEW_CHECK)/bad/model_ss.tsv $(VIEW_CHECK)/layout_ss.tsv \
 		cat $(VIEW_CHECK)/bad/port.log; echo "check-views-bad: the missing port passed"; exit 1; fi
 	@grep -q '^FAIL  ports:lef .*not in the netlist: res_ready' $(VIEW_CHECK)/bad/port.log \
 		|| { cat $(VIEW_CHECK)/bad/port.log; echo "check-views-bad: wrong failure for the missing port"; exit 1; }
-	@echo "check-views-bad: the changed arc, the moved pin, the covered pin and the missing port fail as they must"
+	@echo "check-views-bad: the changed arc, the raised limits, the moved pin, the covered pin and the missing port fail as they must"

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] .. flow views.tcl]
+source [file join [file dirname [info script]] .. flow port_limits.tcl]
 
 set platform_dir $::env(PLATFORM_DIR)
 set corner       $::env(VIEW_CORNER)
@@ -201,6 +202,68 @@ if {$kind eq "layout"} {
 }
 
 # -----------------------------------------------------------------------------
+# Slew and load limits at each port
+# -----------------------------------------------------------------------------
+
+# The model's max_transition at each input and max_capacitance at each
+# output, against the layout's largest slew and load at which no pin of the
+# port's net goes over its limit. The layout's outputs are judged at the port
+# by the model's max_transition and at the driver by the kit's, with the
+# inputs at the model's max_transition. The search stops within 0.01 ps or
+# fF, and a figure that passed at 1000 is given as none.
+set model_limits [model_port_limits $::env(VIEW_LIB)]
+set limit_ceiling    1000.0
+set limit_resolution 0.01
+
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $model_limits $name]} {
+        error "port_timing: port $name is not in $::env(VIEW_LIB)"
+    }
+    if {[get_property $port direction] eq "input"} {
+        lappend inputs $name
+    } else {
+        lappend outputs $name
+    }
+}
+
+set limit_rows {}
+if {$kind eq "model"} {
+    foreach name [concat $inputs $outputs] {
+        set quantity [expr {$name in $inputs ? "transition" : "capacitance"}]
+        lappend limit_rows [list $name [get_property [get_ports $name] direction] [dict get $model_limits $name $quantity]]
+    }
+} else {
+    set input_figures [largest_passing set_input_transition $inputs \
+        [port_net_pins [get_ports $inputs] u_fme/] $limit_ceiling $limit_resolution]
+    foreach name $inputs {
+        set transition [dict get $model_limits $name transition]
+        set_input_transition [expr {$transition eq "-" ? 0.0 : $transition}] [get_ports $name]
+    }
+    foreach name $outputs {
+        set transition [dict get $model_limits $name transition]
+        if {$transition ne "-"} {
+            set_max_transition $transition [get_ports $name]
+        }
+    }
+    set output_figures [largest_passing set_load $outputs \
+        [port_net_pins [get_ports $outputs] u_fme/] $limit_ceiling $limit_resolution]
+
+    set figures [dict merge $input_figures $output_figures]
+    foreach name [concat $inputs $outputs] {
+        set value [lindex [dict get $figures $name] 0]
+        if {$value >= $limit_ceiling} {
+            set figure -
+        } else {
+            set figure [format %.3f [expr {floor($value * 1000.0) / 1000.0}]]
+        }
+        lappend limit_rows [list $name [get_property [get_ports $name] direction] $figure]
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
 
@@ -219,6 +282,9 @@ foreach row $rows {
         }
     }
     puts $channel [join [list $group $name $direction $clock $first $second] \t]
+}
+foreach row [lsort -dictionary -index 0 $limit_rows] {
+    puts $channel [join [list limit {*}$row] \t]
 }
 close $channel
 file rename -force $output_file.part $output_file
