@@ -228,12 +228,22 @@ VIEW_THREADS   ?= $(PNR_THREADS)
 VIEW_SPEF      ?= $(VIEW_LAYOUT)/final_rcx.spef
 view_spef       = $(subst %,$(1),$(VIEW_SPEF))
 
-handoff_inputs := flow/settings.tcl flow/views.tcl flow/handoff.tcl $(VIEW_SDC) $(VIEW_LAYOUT)/final.odb
+handoff_inputs := flow/settings.tcl flow/views.tcl flow/handoff.tcl flow/model_limits.tcl flow/output_loads.tcl \
+	flow/port_limits.tcl $(VIEW_SDC) $(VIEW_LAYOUT)/final.odb $(HANDOFF)/achillea_fme.v
+
+# Command lines that run a timing script for the load limits: the router's
+# timer, which follows load changes within a session, and OpenROAD's, which
+# sign-off runs
+LIMITS_TIMERS = ROUTER_TIMER="$(PNR) -threads $(VIEW_THREADS) -no_splash -exit" \
+	SIGNOFF_TIMER="openroad -no_splash -threads $(VIEW_THREADS) -exit"
 
 # One router session a corner, because a session with several corners gives
 # every timing model the slow clock-to-output. The slow session also writes
 # the abstract and the constraints of both modes, and keeps the abstract as
 # the router first writes it, with every layer covered, as _covered.lef.
+# Each output's load limit is then written into the model from the routed
+# netlist and the corner's SPEF, because the writer gives every output its
+# buffer's own 92.16 fF (run 17).
 define handoff_corner
 $(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(handoff_inputs) $(3) $(call view_spef,$(1))
 	@mkdir -p $(HANDOFF)
@@ -246,6 +256,11 @@ $(HANDOFF)/achillea_fme_$(1).lib $(HANDOFF)/achillea_fme_$(1).spef $(2) &: $(han
 		> /dev/null 2> $(HANDOFF)/$(1).err \
 		|| { rm -f $(HANDOFF)/achillea_fme_$(1).lib; tail -n 40 $(HANDOFF)/$(1).log; cat $(HANDOFF)/$(1).err; exit 1; }
 	@tail -n 1 $(HANDOFF)/$(1).err
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(VIEW_THREADS) HANDOFF_DIR=$(HANDOFF) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$(1) \
+		$(LIMITS_TIMERS) /usr/bin/time -f "handoff: $(1) load limits took %e s, peak %M kB" \
+		tclsh flow/model_limits.tcl > $(HANDOFF)/$(1)_limits.log 2>&1 \
+		|| { rm -f $(HANDOFF)/achillea_fme_$(1).lib; tail -n 20 $(HANDOFF)/$(1)_limits.log; exit 1; }
+	@cat $(HANDOFF)/$(1)_limits.log
 endef
 
 $(eval $(call handoff_corner,ss,$(addprefix $(HANDOFF)/achillea_fme,.lef _covered.lef _func.sdc _shift.sdc),$(VIEW_SHIFT_SDC)))
@@ -275,14 +290,15 @@ handoff: $(HANDOFF_VIEWS)
 
 # The block in a top of its own, timed at one corner a session from the
 # views: once from the abstract and timing model, once from the routed
-# netlist and its SPEF. The Makefile writes the top netlist.
+# netlist and its SPEF, which takes only the model's slew limits from the
+# model. The Makefile writes the top netlist.
 VIEW_CHECK   ?= $(BUILD)/view_check
 VIEW_CORNERS := ss tt ff
 
 # Corner, result, kind and the views as the script's variables, whose files
 # are the prerequisites
 define view_timing
-$(VIEW_CHECK)/$(2).tsv: $(VIEW_CHECK)/view_top.v scripts/port_timing.tcl flow/views.tcl $(foreach view,$(4),$(lastword $(subst =, ,$(view))))
+$(VIEW_CHECK)/$(2).tsv: $(VIEW_CHECK)/view_top.v scripts/port_timing.tcl flow/views.tcl flow/port_limits.tcl $(foreach view,$(4),$(lastword $(subst =, ,$(view))))
 	@mkdir -p $$(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(VIEW_THREADS) TOP_NETLIST=$(VIEW_CHECK)/view_top.v \
 		VIEW_CORNER=$(1) VIEW_KIND=$(3) PORT_TIMING=$$@ $(4) \
@@ -297,10 +313,35 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(corner),model_$(cor
 	VIEW_LEF=$(HANDOFF)/achillea_fme.lef VIEW_LIB=$(HANDOFF)/achillea_fme_$(corner).lib)))
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(corner),layout_$(corner),layout,\
-	VIEW_NETLIST=$(HANDOFF)/achillea_fme.v VIEW_SPEF=$(HANDOFF)/achillea_fme_$(corner).spef)))
+	VIEW_NETLIST=$(HANDOFF)/achillea_fme.v VIEW_SPEF=$(HANDOFF)/achillea_fme_$(corner).spef \
+	VIEW_LIB=$(HANDOFF)/achillea_fme_$(corner).lib)))
 
-# The SS model with one arc changed, which the check must fail on
+# The SS models with one arc changed and with two port limits raised, which
+# the check must fail on
 $(eval $(call view_timing,ss,bad/model_ss,model,\
 	VIEW_LEF=$(HANDOFF)/achillea_fme.lef VIEW_LIB=$(VIEW_CHECK)/bad/achillea_fme_ss.lib))
 
-VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model_$(corner).tsv $(VIEW_CHECK)/layout_$(corner).tsv)
+$(eval $(call view_timing,ss,bad/model_limits_ss,model,\
+	VIEW_LEF=$(HANDOFF)/achillea_fme.lef VIEW_LIB=$(VIEW_CHECK)/bad/achillea_fme_limits_ss.lib))
+
+# OpenROAD's slew and load slacks on the routed block with every output at a
+# model's max_capacitance, one corner a session. Corner, result and model.
+define view_loads
+$(VIEW_CHECK)/$(2).tsv: $(3) flow/output_loads.tcl flow/port_limits.tcl flow/views.tcl flow/settings.tcl \
+		$(VIEW_SDC) $(HANDOFF)/achillea_fme.v $(HANDOFF)/achillea_fme_$(1).spef
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(VIEW_THREADS) VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) \
+		LOADS_MODE=verify LOADS_MODEL=$(3) LOADS_NETLIST=$(HANDOFF)/achillea_fme.v \
+		LOADS_SPEF=$(HANDOFF)/achillea_fme_$(1).spef LOADS_RESULT=$$@ \
+		/usr/bin/time -f "view loads: $(1) took %e s, peak %M kB" \
+		openroad -no_splash -threads $(VIEW_THREADS) -exit flow/output_loads.tcl \
+		> $(VIEW_CHECK)/$(2).log 2>&1 || { rm -f $$@; tail -n 20 $(VIEW_CHECK)/$(2).log; exit 1; }
+	@tail -n 1 $(VIEW_CHECK)/$(2).log
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_loads,$(corner),loads_$(corner),$(HANDOFF)/achillea_fme_$(corner).lib)))
+
+$(eval $(call view_loads,ss,bad/loads_limits_ss,$(VIEW_CHECK)/bad/achillea_fme_limits_ss.lib))
+
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),\
+	$(VIEW_CHECK)/model_$(corner).tsv $(VIEW_CHECK)/layout_$(corner).tsv $(VIEW_CHECK)/loads_$(corner).tsv)
