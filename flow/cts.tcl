@@ -48,10 +48,11 @@ proc macro_clock_pin {gate} {
 # Macro gates beside their pins
 # -----------------------------------------------------------------------------
 
-# Each macro clock pin has a gate of its own from the RTL. A gate hangs on
-# the trunk like the lane gates, and its delay of about 60 ps stands in for
-# the tap buffer and leaves of the registers, so it is placed beside its
-# macro pin, outside the macro's edge.
+# Each macro clock pin has a gate of its own from the RTL. The gate stands
+# beside its pin, outside the nearer macro edge, and hangs on the trunk like
+# the lane gates, so the tree builder balances it against the taps and their
+# leaves. Fed from a leaf net instead, a gate clocked its macro 53 ps after
+# the mean register.
 set clock_net [$block findNet clk]
 set macro_gates {}
 set ungated_pins {}
@@ -76,10 +77,9 @@ foreach gate $macro_gates {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set macro_box [[$iterm getInst] getBBox]
-    set gate_x $pin_x
-    if {$pin_x <= [$macro_box xMin]} {
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
         set gate_x [expr {[$macro_box xMin] - 2 * $dbu}]
-    } elseif {$pin_x >= [$macro_box xMax]} {
+    } else {
         set gate_x [expr {[$macro_box xMax] + $dbu}]
     }
     $gate swapMaster $macro_gate_master

@@ -87,9 +87,29 @@ set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_SRAM]
 
 # Hold buffers placed after the clock tree, on estimated wires, can outlast
 # their need once the routed arrivals are known. Where an endpoint is still
-# within the setup margin at SS, one hold buffer on its path comes out if
-# every path through the buffer keeps the hold margin at both corners, with
-# its own delay and a fifth more for the rerouted net taken off.
+# within the setup margin at SS, one hold buffer on its path comes out if the
+# worst hold path through the buffer keeps the hold margin at each corner,
+# with the buffer's delay on that path and a fifth more for the rerouted net
+# taken off.
+proc hold_without {buffer corner} {
+    set output [get_full_name [get_pins $buffer/Y]]
+    set input  [get_full_name [get_pins $buffer/A]]
+    set paths [find_timing_paths -through [get_pins $output] -corner $corner -path_delay min]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    set path [lindex $paths 0]
+    set arrivals {}
+    foreach point [get_property $path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $input] || ![dict exists $arrivals $output]} {
+        return -1e9
+    }
+    set delay [expr {[dict get $arrivals $output] - [dict get $arrivals $input]}]
+    expr {[get_property $path slack] - 1.2 * $delay}
+}
+
 set removed_buffers {}
 set merged_nets {}
 foreach path [find_timing_paths -corner ss -path_delay max -slack_max $eco_setup_margin \
@@ -104,15 +124,10 @@ foreach path [find_timing_paths -corner ss -path_delay max -slack_max $eco_setup
         if {[get_property $inst ref_name] ne "BUFx2_ASAP7_75t_SRAM" || $name in $removed_buffers} {
             continue
         }
-        set input [get_pins $name/A]
-        set delay 0.0
-        foreach edge {rise fall} {
-            set delay [expr {max($delay, [get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
-        }
-        set hold [get_property $pin slack_min]
-        if {$hold - $delay * 1.2 < $eco_hold_margin} {
+        if {[hold_without $name ss] < $eco_hold_margin || [hold_without $name ff] < $eco_hold_margin} {
             continue
         }
+        set input [get_pins $name/A]
         lappend merged_nets [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $pin]]
         lappend removed_buffers $name
         remove_buffers $inst
