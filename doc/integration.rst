@@ -118,16 +118,17 @@ all 52 straps so, at both ends, from a ring of M8 and M9 in its margin.
 
 The specification allows a static drop of 3% per rail at full load, with 3
 mW per 256x64 macro and 1.5 mW per other macro. Sign-off fed each net over
-all of its M9 straps and read 1.68% (11.8 mV) at the workload's 278.3 mW.
-Since the drops of the levels add, the top's grid may drop at most 1.32%
-(9.2 mV) from its supply to the block's M9 pins. That share holds only for
-a supply spread over the straps' length. Fed at the strap ends alone, the
+all of its M9 straps and read 1.28% (9.0 mV) at the workload's 146.0 mW in
+release 1.1 (1.68% at 278.3 mW in release 1.0). Since the drops of the
+levels add, the top's grid may drop at most 1.72% (12.0 mV) from its supply
+to the block's M9 pins. That share holds only for a supply spread over the
+straps' length. Fed at the strap ends alone, at release 1.0's power, the
 top's 8 to 11 um of strap between its ring and a strap end drops about 16
 to 21 mV, and the block's M9 about 94 mV more at the middle of a strap
 (estimates from the geometry of run 17). The edge joint of the trial
 therefore proves the connection only, not the drop. A chip must feed the
 straps from above, with bumps or a redistribution layer landed on the M9
-straps through V9, at a pitch that keeps its own drop within 9.2 mV. Those
+straps through V9, at a pitch that keeps its own drop within 12.0 mV. Those
 layers lie outside what this kit streams and checks, so no such top was
 drawn here.
 
@@ -181,10 +182,57 @@ lie 155 to 202 ps after the clock edge at the port over the three corners
 (``make check-views`` on run 14), because the block's clock insertion delay
 lies inside the model.
 
+Each output of a model has its own ``max_capacitance``, the largest
+external load at which the output stays within its slew and load limits at
+that corner. The model writer gives every output its buffer's own 92.16
+fF, which leaves out the port net inside the block and the slew limit, so
+the hand-off step (``flow/model_limits.tcl``) replaces it. The step loads
+the outputs of the routed netlist, with the corner's SPEF and every input at
+the model's ``max_transition``, and finds the largest load at which the
+slew at the port stays within the model's ``max_transition`` (320 ps), the
+slew at the driver within the kit's limit and the driver's load within its
+own limit. The search runs in the router's timer. The loads found are then
+timed again in OpenROAD, which sign-off runs and which reads the slew of
+some port buffers up to 9 ps higher at the same load, and an output that
+fails there is lowered until it passes. Each limit is rounded down to 0.1
+fF, and ``achillea_fme_CORNER.limits.rpt`` lists every output with its limit
+and what bound it. The inputs keep the writer's ``max_transition`` of 312.2
+to 320.0 ps, which the block's own cells confirm.
+
+The views of the release 1.0.1 layout give the output limits below, in fF.
+The same step recomputes them from the release 1.1 layout.
+
+==================================== ============== ============== ==============
+Outputs                              SS             TT             FF
+==================================== ============== ============== ==============
+``ref_ready``, ``org_ready``         55.5           81.6 to 81.7   89.8
+``desc_ready``, ``res_valid``        50.5 to 52.3   75.5 to 77.1   88.8 to 92.0
+``res_data``                         56.6 to 59.1   82.8 to 87.3   90.8 to 91.9
+``ahb_hrdata``                       40.5 to 41.4   65.0 to 66.6   91.4 to 91.9
+``ahb_hreadyout``, ``ahb_hresp``     40.9 to 41.3   65.4 to 66.0   91.6 to 91.8
+``scan_out``                         31.3 to 41.4   52.7 to 66.7   79.6 to 91.9
+==================================== ============== ============== ==============
+
+The slew limit binds every output at SS and TT, and the driver's load limit
+binds 165 of the 174 at FF. OpenROAD lowered 17 outputs at SS, 57 at TT and
+2 at FF, by at most 2.5 fF. The lowest limit at every corner is that of
+``scan_out[27]``, whose driver is a BUFx2 of the SRAM flavour with 1.9 fF of
+port net, followed by ``scan_out[5]`` and ``scan_out[15]`` (SS 33.5 and 33.7
+fF). A top that keeps each output's load within its model's limit meets the
+block's slew and load limits in OpenROAD at every corner (``make
+check-views``, and ``make top-limits`` at SS and FF).
+
 ``make check-views`` reads the views back as a top would. It places the
 block in a top of its own with every port on a top port, and times that top
 at each corner, once from the abstract and the model and once from the
-routed netlist and its SPEF. On run 14's views it gave the results below.
+routed netlist and its SPEF. In the second top it also searches each
+output's largest load and each input's largest slew, in the same way as the
+hand-off step. A model limit may exceed that figure by 0.02 fF or ps, twice
+the step at which the search stops, which also covers the top's stub wire
+at each port. The routed block is then timed in OpenROAD with every output
+at the model's limit, and no output may go over a limit there. On run 14's
+views the check gave the results below, and the port limits were checked
+on the views of the release 1.0.1 layout.
 
 =============================== ========================================= ==============================
 View                            Checked against                           Result
@@ -201,12 +249,28 @@ LEF obstructions                outline, pins and GDS (run 17)            M1 to 
                                                                           of another net
 LEF, netlist and models         each other                                563 bits in 32 ports, same
                                                                           directions and widths
+Model port limits, SS, TT, FF   largest output load and input slew of     no limit over the figure,
+                                the routed netlist and SPEF in the same   largest excess 0.008 fF
+                                top                                       (``res_data[51]``, SS) and
+                                                                          0.009 ps (``ref_data[94]``,
+                                                                          TT)
+Model load limits, SS, TT, FF   routed block in OpenROAD at the model's   every output within its
+                                limits                                    limits, least slew slack
+                                                                          0.00 ps (``res_valid``, TT)
 =============================== ========================================= ==============================
 
 Each check was also seen to fail on a faulty copy of a view: a model with
-one clock-to-output arc 40 ps late, an abstract with one pin moved, one
-with ``ref_data[0]`` under an obstruction again and a netlist without
-``res_ready`` (``make check-views-bad``).
+one clock-to-output arc 40 ps late, a model with the load limit of
+``scan_out[27]`` put back to 92.16 fF and the slew limit of ``desc_valid``
+raised to 340 ps, an abstract with one pin moved, one with ``ref_data[0]``
+under an obstruction again and a netlist without ``res_ready`` (``make
+check-views-bad``). The raised limits fail as follows.
+
+::
+
+    FAIL  ss:output_load           1 of 174 outputs over the layout's figure, first scan_out[27] (model 92.16 fF, layout 31.364 fF, allowed 0.02)
+    FAIL  ss:input_slew            1 of 361 inputs over the layout's figure, first desc_valid (model 340.00 ps, layout 319.770 ps, allowed 0.02)
+    FAIL  ss:output_load_openroad  1 of 174 outputs over a limit at the model's load, first scan_out[27] (92.16 fF, slew slack -573.75 ps at output12024/Y, load slack -1.93 fF)
 
 ``make top-trial`` lays the views out as a top would (run 17). The block's
 abstract is placed 17.28 um inside a top die in its own orientation, each
@@ -239,8 +303,8 @@ fill and decap cells. The top applies
 ``build/cells/dont_use.txt`` as its don't-use list in synthesis and in
 every layout repair. The instance audit of the routed block,
 ``scripts/audit_cells.tcl``, reads the list from the same folder, so the top
-can run the same script on its own DEF. On run 14 it found no instance off
-the list among 262,994, and 4.42% SLVT among 117,325 counted.
+can run the same script on its own DEF. On run 20 it found no instance off
+the list among 256,907, and 4.37% SLVT among 115,383 counted.
 
 Known limits
 ============
@@ -248,18 +312,16 @@ Known limits
 The SRAM macros have typical timing views only, which serve every corner
 with a 10% derate, so every figure on a path to or from a macro is an
 estimate. The static drop analysis adds the specified macro powers to the
-macros' Liberty power, so each register file counts 9.2 mW. If the
+macros' Liberty power, which the clock gates have cut to 0.15 to 1.9 mW a
+register file, so a register file counts 1.65 to 3.4 mW. If the
 specification meant its figures as totals, the drop is overstated.
 
-The models' output load limit is optimistic. Every output gives 92.16 fF,
-the limit of its buffer without the port net inside the block (up to 3.27
-fF). At SS the outputs reach their 320 ps slew limit first: every output
-met its limits at 28 fF, ``scan_out[27]`` missed at 32 fF, and
-``scan_out[5]`` and ``scan_out[15]`` with it at 36 fF. Their buffers are
-of the SRAM flavour. At FF every output met them at 80 fF. A top should
-keep each output's load below 28 fF, as the 4 fF of Port timing does
-(``make top-limits``, run 17). The input slew limits agree with the
-block's cells.
+The router's timer and OpenROAD read the slew of a port buffer differently
+at the same load. OpenROAD reads up to 9 ps more at the driver of an output
+with a short port net, and the router's timer reads more at the port of one
+with a long net, so each output limit is the lower of the two. A top timed
+by another tool may find a few outputs slightly over their limit at the
+model's load.
 
 The following were not checked. No top clock tree was built, no top grid
 fed the straps from above M9, and no top GDS went through DRC or LVS. The

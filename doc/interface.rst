@@ -219,10 +219,11 @@ Item                          Behaviour
 ============================= =========================================================
 ``rst_n`` assertion           Synchronized by two clk flops. After the second edge the
                               internal reset is active: ready and valid outputs and
-                              ``res_data`` are 0 at once, all clock gates open, and on
-                              the third edge all clk logic takes its reset: queues and
-                              buffers are emptied and the lambda and rate tables read
-                              0. Coefficient memory keeps its contents.
+                              ``res_data`` are 0 at once, all register clock gates
+                              open, and on the third edge all clk logic takes its
+                              reset: queues and buffers are emptied and the lambda
+                              and rate tables read 0. Coefficient memory keeps its
+                              contents.
 ``rst_n`` release             Synchronized by two clk flops; ports accept transfers from
                               the third clk edge after the release.
 ``rst_n`` minimum length      32 clk cycles (covers the synchronizer, four cycles of

@@ -463,7 +463,8 @@ Result queue     write   64                        0.2%
 ================ ======= ========================= ==================
 
 Gating each bank on its own meets timing with room to spare (the macro gate
-enables have at least 95 ps of setup slack at SS), so no group gate is used.
+enables have at least 62 ps of setup slack at SS in run 20), so no group
+gate is used.
 
 Clocks, resets and crossings
 ============================
@@ -489,8 +490,10 @@ logic then accepts an address phase in the first cycle after the release.
 All other flops take their domain's reset synchronously, so that every flop
 but the reset synchronizers can be a scan flop. While the clk reset is active,
 every register clock gate is forced open, so gated registers see reset edges
-however their enables power up. The macro gates open only for an access,
-which the reset holds off. ``scan_mode`` holds both internal resets inactive
+however their enables power up. The macro gates open only for an access.
+A read that was issued before the reset can still reach a window, original
+or H-to-V macro at the first edge of the reset, and the reset holds every
+macro enable off from the second edge on. ``scan_mode`` holds both internal resets inactive
 and the SRAM enables off.
 
 The minimum lengths of the interface document follow from these paths.
@@ -583,7 +586,9 @@ its own beside its pin.
 Clock tree and power grid
 =========================
 
-``clk`` enters at the south-east corner. Clock buffers and gates are LVT.
+``clk`` enters at the south-east corner. Clock buffers and gates are LVT,
+except where the tree builder slows a gate to balance it (one window macro
+gate is an RVT ``ICGx1`` in run 20).
 Every register sees exactly one cell at its tap. The register gates (four
 lanes, two SATD engines, the original tiles of the cost unit and the rate
 and lambda tables) stand among their own registers, and the ungated
@@ -598,9 +603,9 @@ latches have no partner there.
 Each macro clock pin has its own gate from the RTL, 38 in all (one per SRAM,
 a read and a write gate per register file). Each macro gate is placed beside
 its pin as an ``ICGx4`` before the tree is built and hangs on the trunk like
-the register gates and tap buffers. The gate's delay of about 60 ps then
-stands in for the tap buffer and leaves that the registers see, so the
-macros are clocked at the registers' depth. Fed instead from the ungated
+the register gates and tap buffers, so the tree builder balances each macro
+gate against the taps and their leaves and sizes it (42 of the 46 gates are
+``ICGx8DC`` in run 20). Fed instead from the ungated
 leaf nets, as the macro clock buffers of release 1.0 were, the gates put
 the latest macro pin 53 ps after the mean register and the skew at 64.5 ps.
 ``hclk`` has a small tree in the east.

@@ -15,6 +15,10 @@ the constants of ``fme_pkg`` and are exact unless stated as a bound. Records
 (``htag_t``, ``vtag_t``, ``job_t``) are defined in ``fme_pkg``. Control
 registers (valid bits, pointers, state) are reset; data registers need not be.
 Every SRAM wrapper has a ``scan_mode`` input that holds its enables off.
+Every memory wrapper clocks its macro through a gate per clock pin, which
+opens only in the cycles in which that port is enabled, or while
+``scan_en`` is 1. A macro's read data therefore holds from one read to the
+next access.
 
 Window, ``fme_window``
 ======================
@@ -110,7 +114,8 @@ form the top quarter and rows 4 to 7 the bottom.
 Original input: ``org_valid``, ``org_slot``, ``org_row``, ``org_samples``.
 The unit keeps one 8x8 tile per slot. A tile is written before the first
 vertical output of its task and is not rewritten until the last output of
-that task has been used.
+that task has been used. The tile registers run on a gate that opens only
+for ``org_valid`` and during reset.
 
 Jobs: ``job_valid`` with ``job``, one per stage task, in the order of the
 stage tasks and at least 20 cycles before their first vertical output. The
@@ -168,5 +173,6 @@ The AHB-Lite slave and register map of the interface document on ``hclk``
 with reset ``hrst``, the four-phase handshake to the clk side, and on the clk
 side the lambda and rate tables, given as flat vectors (entry ``n`` of
 ``lambda_tab`` in bits ``12n+11:12n``, of ``mvd_tab`` and ``frate_tab`` in
-bits ``8n+7:8n``), and the coefficient access port. ``engine_idle`` comes from
+bits ``8n+7:8n``), and the coefficient access port. The tables run on a
+gate that opens only for a table write and during reset. ``engine_idle`` comes from
 the queue and the sequencer; ``desc_hold`` holds ``desc_ready`` low.
