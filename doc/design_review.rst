@@ -11,7 +11,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second set of cases (R18 to R23) came
 from a later reading of the plan and the requirements. Changes made to the
 architecture while the RTL was written are listed as R24 and R25. A reading
-of the requirements gave R26, and one of the routed design R27. Each row gives the failing case, its
+of the requirements gave R26, and one of the routed design R27. The clock
+gating of release 1.1 was reviewed the same way, by a reader who had no part
+in it, and gave R28 to R32. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument.
 
@@ -207,3 +209,46 @@ The table below lists every finding.
        and corner a session; the hold margin of the routed repair is 8 ps
        (2 ps between timers and 6 ps for flat timing at a top).
      - run 14: flow and sign-off equal in every mode and corner
+   * - R28
+     - The ECO took a hold buffer off a late path when the hold slack less
+       the buffer's FF delay kept the margin. At SS the buffer's delay is
+       2.1 to 2.4 times larger, and a test circuit went from +26.2 ps to
+       -7.1 ps of hold at SS after the removal.
+     - minor
+     - Each corner is judged on its own worst hold path through the buffer,
+       with that corner's buffer delay (``flow/eco.tcl``).
+     - run 20's final layout: no buffer passes the corrected test, hold at
+       SS +37.5 ps
+   * - R29
+     - The specification gave the macro gate enables at least 95 ps of setup
+       slack, a figure of the layout with the gates on the leaf nets; on the
+       trunk they have 62.3 ps.
+     - minor
+     - Figure corrected, with its run.
+     - worst-path reports, group "register to clock gate enable"
+   * - R30
+     - In the ``clk_reset`` and ``both_resets`` runs, 23 window, original and
+       H-to-V ports are still enabled, and their gates pulse, at the first
+       edge of the internal reset, against the text that the reset holds the
+       macro gates shut.
+     - note
+     - Text corrected: the reset holds every macro enable off from its
+       second edge. The reads are of state that the reset discards, as in
+       release 1.0.
+     - ``clk_reset``, ``both_resets``
+   * - R31
+     - The clock tree script placed a macro gate outside the macro only if
+       the pin's centre lay on or beyond the macro edge, which it never does
+       (the pin is 24 nm wide from the edge), so every gate started over its
+       macro and legalization moved it.
+     - note
+     - The gate now starts outside the nearer macro edge.
+     - run 20's final layout, ``make check-floorplan``
+   * - R32
+     - The script and the specification said that a macro gate's delay of
+       about 60 ps stands in for the tap buffer and leaves, while the
+       insertion budget gives those 175 ps.
+     - note
+     - Text corrected: the tree builder balances each macro gate against the
+       taps and their leaves.
+     - ``make check-clock``, skew 26.6 ps at SS

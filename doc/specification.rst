@@ -587,8 +587,8 @@ Clock tree and power grid
 =========================
 
 ``clk`` enters at the south-east corner. Clock buffers and gates are LVT,
-except where the tree builder slows a gate to balance it (one window macro
-gate is an RVT ``ICGx1`` in run 20).
+except where the tree builder slows a gate to balance it (one macro gate
+is an RVT ``ICGx1`` in run 20's final layout).
 Every register sees exactly one cell at its tap. The register gates (four
 lanes, two SATD engines, the original tiles of the cost unit and the rate
 and lambda tables) stand among their own registers, and the ungated
@@ -604,8 +604,8 @@ Each macro clock pin has its own gate from the RTL, 38 in all (one per SRAM,
 a read and a write gate per register file). Each macro gate is placed beside
 its pin as an ``ICGx4`` before the tree is built and hangs on the trunk like
 the register gates and tap buffers, so the tree builder balances each macro
-gate against the taps and their leaves and sizes it (42 of the 46 gates are
-``ICGx8DC`` in run 20). Fed instead from the ungated
+gate against the taps and their leaves and sizes it (35 of the 38 macro
+gates are ``ICGx1`` in run 20's final layout). Fed instead from the ungated
 leaf nets, as the macro clock buffers of release 1.0 were, the gates put
 the latest macro pin 53 ps after the mean register and the skew at 64.5 ps.
 ``hclk`` has a small tree in the east.
