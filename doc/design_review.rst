@@ -222,7 +222,7 @@ The table below lists every finding.
    * - R29
      - The specification gave the macro gate enables at least 95 ps of setup
        slack, a figure of the layout with the gates on the leaf nets; on the
-       trunk they have 62.3 ps.
+       trunk they have 62.3 ps (65.8 ps on run 20's final layout).
      - minor
      - Figure corrected, with its run.
      - worst-path reports, group "register to clock gate enable"

@@ -118,9 +118,9 @@ all 52 straps so, at both ends, from a ring of M8 and M9 in its margin.
 
 The specification allows a static drop of 3% per rail at full load, with 3
 mW per 256x64 macro and 1.5 mW per other macro. Sign-off fed each net over
-all of its M9 straps and read 1.28% (9.0 mV) at the workload's 146.0 mW in
+all of its M9 straps and read 1.56% (10.9 mV) at the workload's 146.7 mW in
 release 1.1 (1.68% at 278.3 mW in release 1.0). Since the drops of the
-levels add, the top's grid may drop at most 1.72% (12.0 mV) from its supply
+levels add, the top's grid may drop at most 1.44% (10.1 mV) from its supply
 to the block's M9 pins. That share holds only for a supply spread over the
 straps' length. Fed at the strap ends alone, at release 1.0's power, the
 top's 8 to 11 um of strap between its ring and a strap end drops about 16
@@ -128,7 +128,7 @@ to 21 mV, and the block's M9 about 94 mV more at the middle of a strap
 (estimates from the geometry of run 17). The edge joint of the trial
 therefore proves the connection only, not the drop. A chip must feed the
 straps from above, with bumps or a redistribution layer landed on the M9
-straps through V9, at a pitch that keeps its own drop within 12.0 mV. Those
+straps through V9, at a pitch that keeps its own drop within 10.1 mV. Those
 layers lie outside what this kit streams and checks, so no such top was
 drawn here.
 
@@ -303,8 +303,8 @@ fill and decap cells. The top applies
 ``build/cells/dont_use.txt`` as its don't-use list in synthesis and in
 every layout repair. The instance audit of the routed block,
 ``scripts/audit_cells.tcl``, reads the list from the same folder, so the top
-can run the same script on its own DEF. On run 20 it found no instance off
-the list among 256,907, and 4.37% SLVT among 115,383 counted.
+can run the same script on its own DEF. On run 20's final layout it found no
+instance off the list among 259,521, and 3.69% SLVT among 115,611 counted.
 
 Known limits
 ============

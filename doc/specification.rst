@@ -463,8 +463,8 @@ Result queue     write   64                        0.2%
 ================ ======= ========================= ==================
 
 Gating each bank on its own meets timing with room to spare (the macro gate
-enables have at least 62 ps of setup slack at SS in run 20), so no group
-gate is used.
+enables have at least 65 ps of setup slack at SS on run 20's final layout),
+so no group gate is used.
 
 Clocks, resets and crossings
 ============================

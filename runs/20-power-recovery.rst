@@ -6,7 +6,7 @@ Release 1.0 drew 278.3 mW on the sustained workload (``test=workload``,
 ``seed=1``, 35,311 clk cycles with table loading and fills). The locked
 limits now ask for at most 230 mW at the same clock, outline, cell list and
 throughput. Run 20 gates every macro clock pin and two register groups by
-access, and ends at 146.0 mW.
+access, and ends at 146.7 mW.
 
 Where the 278.3 mW went
 =======================
@@ -72,6 +72,7 @@ Release 1.0                                         278.28
 Macro clock gates, fed from the ungated leaf nets   150.95        127.33
 Tile and table register gates                       146.62        4.33
 Macro gates on the trunk, hold buffer ECO           146.03        0.59
+Review changes (final layout)                       146.68        -0.65
 =================================================== ============= ===========
 
 Macro clock gates. Each SRAM wrapper feeds its clock pin through a gate
@@ -79,9 +80,9 @@ enabled by the chip enable, and each register-file wrapper has one gate on
 the read clock and one on the write clock, 38 gates in all, test enable on
 ``scan_en`` (commit b31e9b1). The measured macro Liberty power fell from
 147.8 to 21.4 mW, as the access shares predicted. The gate enables are the
-macro enables themselves. Their worst setup slack at SS was 95.7 ps on the
-first layout and 62.3 ps on the last, so no enable is registered a cycle
-ahead and no group gate was needed.
+macro enables themselves. Their worst setup slack at SS was 95.7 ps with
+the gates on the leaf nets and 62.3 ps with the gates on the trunk, so no
+enable is registered a cycle ahead and no group gate was needed.
 
 Register gates. The rate and lambda tables (736 flops, written only over the
 bus) and the original tile registers of the cost unit (1,280 flops, loaded
@@ -118,16 +119,39 @@ buffer off each path within 5 ps of setup at SS, where every path through
 the buffer keeps the 8 ps hold margin with 1.2 times the buffer's own delay
 taken off (commit b7904e1). It took off four, and setup at SS ended at +1.9 ps.
 
+Review and final layout
+=======================
+
+A review of the change by a reader who had no part in it (rows R28 to R32
+of the plan review) found that the ECO step judged a buffer against the
+worst hold slack with the buffer's FF delay, while at SS the buffer's delay
+is more than twice that. On a test circuit the step broke hold at SS (+26.2
+to -7.1 ps). Each corner is now judged on its own worst hold path through
+the buffer, and on this layout no buffer passes that test. The review also
+found that the clock tree script never placed a macro gate outside its
+macro as meant, because the pin's centre lies inside the macro edge; the
+gate now starts outside the nearer edge (commit 85461d0). With both
+changes the final layout has setup at SS +1.7 ps, hold at FF +9.1 ps and
+at SS +37.5 ps, and 26.6 ps of skew and 323.4 ps of insertion at SS by
+``make check-clock``. The tree builder sized 35 of the 38 macro gates down
+to ``ICGx1``, one of them RVT. The reviewer also ran the bench with random
+read data in every cycle that does not follow a read of that port, in a
+scratch copy of the wrappers, and every run passed.
+
 Hold buffers. The hold repairs run afresh on each layout's own clock
 arrivals, so no buffer of release 1.0 is carried over. The hold repairs
-placed 5,124 cells (4,666 of the hold buffer type) in release 1.0 and 4,826
-(4,767) here, which take 0.83 mW against 1.00 mW. The margin steps that run
-14 named were not taken. The register paths of the lane filters, which the
-coefficient decode limits, have 15.7 ps at SS and the H-to-V write data
-14.6 ps, and neither is the worst path.
+placed 5,124 cells (4,666 of the hold buffer type) in release 1.0 and 4,866
+(4,834 of that type, port buffers included) in the final layout, which take
+0.81 mW against 1.00 mW. The margin steps that run 14 named were not taken.
+On the final layout the register paths of the lane filters, which the
+coefficient decode limits, have 13.8 ps at SS, the H-to-V write data 16.1
+ps and the macro gate enables 65.8 ps, while the worst path is an input,
+``desc_valid`` into the descriptor skid register, at 1.7 ps.
 
 Power after
 ===========
+
+The figures below are sign-off's on the final layout (commit 85461d0).
 
 ========================== ============ ============ ===========
 Part                       Before (mW)  After (mW)   Saving (mW)
@@ -139,34 +163,46 @@ Macro, coefficients        15.6         1.0          14.6
 Macro, H-to-V              30.9         7.6          23.3
 Macro, queues              15.3         0.3          15.0
 Registers                  26.4         23.1         3.3
-Clock tree and gates       11.0         8.8          2.2
+Clock tree and gates       11.0         9.5          1.5
 Logic and port buffers     11.0         10.8         0.2
 Hold buffers               1.0          0.8          0.2
-Total                      278.3        146.0        132.3
+Total                      278.3        146.7        131.6
 ========================== ============ ============ ===========
 
-The sign-off run on this layout (``signoff run --record`` on the build of
-commit 38cc0e2, which also wrote ``runs/signoff.csv``) gave SIGNOFF PASS
-with the lines below::
+Sign-off's power figures on the final layout were internal 45.3, switching
+16.2, leakage 4.2, clock 9.5, sequential 23.1 and combinational 11.7 mW,
+with 102.4 mW in the macros, 81.0 of them specified. The static drop went
+from 1.68% (11.8 mV) to 1.56% (10.9 mV). Synthesis gives 103,213 cells,
+against 104,405 in release 1.0. The difference is spread over adder and
+logic cells (full adders +298, majority -257, XNOR -314, AO32 -345) and was
+not traced to a unit.
+
+Sign-off runs
+=============
+
+The layout before the review (commit 38cc0e2) passed a whole sign-off run
+with the lines below, at 146.03 mW, 1.28% drop, setup +1.9 ps and hold
++12.5 ps::
 
     PASS  slack        33 of 33 items passed, 324 s
     PASS  power        4 of 4 items passed, 765 s
     PASS  ir           2 of 2 items passed, 1010 s
     PASS  mutants      2 of 2 items passed, 1071 s
     PASS  goals        3 of 3 items passed, 0 s
-    figures: ... synth_cells=1.0321e+05 die_area_um2=56494 ... power_mw=146.03 period_ns=0.714 setup_slack_ns=0.001863 hold_slack_ns=0.012533 ...
     SIGNOFF PASS achillea_fme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its power figures were internal 44.7, switching 16.1, leakage 4.2, clock
-8.8, sequential 23.1 and combinational 11.7 mW, with 102.4 mW in the
-macros, 81.0 of them specified. The static drop fell from 1.68% (11.8 mV)
-to 1.28% (9.0 mV). Setup at SS is +1.9 ps (TT +111.3, FF +164.1), shift at
-SS +6.53 ns, and hold +12.5 ps at FF and +33.0 ps at SS. ``make
-check-clock`` gives 27.0 ps of skew and 330.3 ps of insertion at SS, against
-38.4 and 357.8 ps in release 1.0. Synthesis gives 103,213 cells, against
-104,405 in release 1.0. The difference is spread over adder and logic cells
-(full adders +298, majority -257, XNOR -314, AO32 -345) and was not traced
-to a unit.
+The run on the final layout wrote ``runs/signoff.csv`` (``signoff run
+--record``). It passed every check but DRC and LVS, which read the GDS of
+the layout before the review, since the build folder had not merged the
+new one::
+
+    FAIL  lvs          0 of 3 items passed, 742 s
+            fail gds/cells: 315640 cells differ between the GDS and the database ...
+    figures: ... power_mw=146.68 period_ns=0.714 setup_slack_ns=0.001655 hold_slack_ns=0.009131 ...
+    SIGNOFF FAIL achillea_fme (not signed off): 26 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 21 rebuilds the final layout from a clean clone, GDS included, and
+runs the whole check under the release bars.
 
 Sign-off's mutant draw changed with the RTL. The whole draw catches 26 of
 30 (survivors 0, 2, 7 and 13) and the control draw 17 of 20 (102, 104 and
@@ -181,6 +217,3 @@ mutants (tied to 1 or 0, test enable cut, read and write gates swapped) fail
 the macro clock check or the bench, and those that drop ``scan_mode`` from a
 register file's gate enable fail the wrapper bench alone, because no bench
 run reads or writes a register file in scan mode.
-
-Not checked here: the hand-off views and the trial top, which run 21 builds
-and reads back.

@@ -21,7 +21,7 @@ notes with the hand-off views (`integration.rst`). Runs are recorded in
 
 Release 1.1 is signed off. It gates every macro clock pin and two register
 groups by access, with no change of function, and takes the workload's
-power from 278.3 to 146.0 mW at the same clock, outline, cell list and 323
+power from 278.3 to 146.7 mW at the same clock, outline, cell list and 323
 cycles a block. `make release` on a clean clone of the release commit, with
 an empty home folder and the locked limits beside it, rebuilt the block from
 RTL to GDS, ran every project check, the mutant proofs, the hand-off views'
@@ -36,17 +36,17 @@ The table below gives the targets against the figures of run 21.
 | Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload` |
 | Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | bench `large` |
 | Stage turnaround | at most 4 cycles | 4 | bench checker, `make bench-checks` |
-| Setup, func, SS / TT / FF | 0 ps | +1.9 / +111.3 / +164.1 ps | sign-off |
-| Setup, shift, SS | 0 ps | +6.53 ns | sign-off |
-| Hold, SS and FF, both modes | 0 ps | +33.0 (SS), +12.5 (FF) ps | sign-off |
+| Setup, func, SS / TT / FF | 0 ps | +1.7 / +104.4 / +157.9 ps | sign-off |
+| Setup, shift, SS | 0 ps | +6.54 ns | sign-off |
+| Hold, SS and FF, both modes | 0 ps | +37.5 (SS), +9.1 (FF) ps | sign-off |
 | TNS, every mode and corner | 0 | 0 | sign-off |
-| clk skew, SS | 60 ps | 27.0 ps | `make check-clock` |
-| clk insertion, SS | 380 ps | 330.3 (latest pin), 315 (mean) ps | `make check-clock`, sign-off |
-| Power, sustained workload | at most 230 mW (goal) | 146.0 mW (278.3 in release 1.0) | sign-off goals |
-| Static IR drop | 3% per rail | 1.28% (9.0 mV) | sign-off |
+| clk skew, SS | 60 ps | 26.6 ps | `make check-clock` |
+| clk insertion, SS | 380 ps | 323.4 (latest pin), 307 (mean) ps | `make check-clock`, sign-off |
+| Power, sustained workload | at most 230 mW (goal) | 146.7 mW (278.3 in release 1.0) | sign-off goals |
+| Static IR drop | 3% per rail | 1.56% (10.9 mV) | sign-off |
 | Router and DRC violations | 0 | 0 | flow and sign-off |
-| Off-list instances, routed | 0 | 0 of 256,907 | `make audit` |
-| SLVT share, routed | at most 28% | 4.37% | `make audit` |
+| Off-list instances, routed | 0 | 0 of 259,521 | `make audit` |
+| SLVT share, routed | at most 28% | 3.69% | `make audit` |
 | Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | sign-off goals |
 | Cells, synthesized | about 85,000 planned | 103,213 | sign-off |
 | Timing models against the layout | 5 ps or 2% | 0.6 ps at most | `make check-views` |
@@ -55,7 +55,7 @@ The table below gives the targets against the figures of run 21.
 
 ## Closed and open
 
-Closed in release 1.1: the workload's power is 146.0 mW against the goal of
+Closed in release 1.1: the workload's power is 146.7 mW against the goal of
 230 mW (278.3 mW in release 1.0). Every macro clock pin is gated by its
 port's access (38 gates), and the rate and lambda tables and the cost unit's
 original tiles have register gates, with the clock skew and insertion
@@ -74,7 +74,7 @@ Still open:
 - This kit streams no layer above M9, so no top fed the block's straps from
   above. Fed at their ends alone, as the trial top does, the straps would
   drop far over the 3% (an estimate from release 1.0's geometry), so a chip
-  must land bumps or a redistribution layer on them, within the 1.72% that
+  must land bumps or a redistribution layer on them, within the 1.44% that
   the block leaves. No top drop analysis was run.
 - The proofs of mutants 102 and 107 run on the open formal tools, because
   the equivalence check gave no answer on 102 and takes no assumption for
@@ -89,7 +89,7 @@ Still open:
 - No bench run reads or writes a register file in scan mode, so the
   `scan_mode` term of their gate enables is tested by the wrapper bench
   alone.
-- Setup at SS is +1.9 ps, limited by the descriptor port paths behind their
+- Setup at SS is +1.7 ps, limited by the descriptor port paths behind their
   hold buffers. The margin steps that run 14 named (cloning the coefficient
   decode, splitting the H-to-V write enable) were not taken, since neither
   path is the worst.
@@ -107,9 +107,9 @@ power work in `runs/20-power-recovery.rst`. The RTL gates every macro clock
 pin by access and the table and tile registers by their loads, through
 `fme_clock_gate`, and changes no function: the locked bench passes as it
 is, with 323 cycles a block. Power on the workload fell from 278.3 to
-146.0 mW, 126.4 mW of it in the macros and 4.3 mW in the register gates.
-The clock tree hangs the macro gates on its trunk, and the routed ECO takes
-off hold buffers that late paths no longer need. The timing models carry
+146.7 mW, 126.4 mW of it in the macros and 4.3 mW in the register gates.
+The clock tree hangs the macro gates on its trunk, and the routed ECO can
+take off hold buffers that late paths no longer need. The timing models carry
 per-corner output load limits. Release 1.0.1 stays buildable from its tag
 `v1.0.1`.
 
