@@ -52,15 +52,15 @@ south-east corner, where its tree starts. The top balances its own clk
 branches to the block's insertion delay, which is given below from the
 routed layout. The mean is sign-off's mean arrival at the registers, and the
 latest is the project's clock check over every register and macro clock pin,
-both on run 14's layout (sign-off's clocks check gives the means at every
-corner).
+both on the release 1.1 layout (runs 20 and 21; sign-off's clocks check
+gives the means at every corner).
 
 ======== ============ ============ ============ ============
 Corner   clk mean     clk latest   clk skew     hclk mean
 ======== ============ ============ ============ ============
-SS       334 ps       358 ps       38.4 ps      102 ps
-TT       254 ps       273 ps       33.5 ps      78 ps
-FF       209 ps       227 ps       31.3 ps      64 ps
+SS       307 ps       323 ps       26.6 ps      117 ps
+TT       233 ps       250 ps       28.1 ps      91 ps
+FF       191 ps       208 ps       28.9 ps      77 ps
 ======== ============ ============ ============ ============
 
 The specification holds the insertion delay at SS to 380 ps and the skew to
@@ -178,8 +178,8 @@ leave them to the top. A top that derates cell and net delays by 5% then
 times the block as flat timing does. The scan ports keep arcs at their
 functional budgets. The unread inputs have no arcs, and ``rst_n`` has a
 setup arc only. The input hold requirements of the fill and queue ports
-lie 155 to 202 ps after the clock edge at the port over the three corners
-(``make check-views`` on run 14), because the block's clock insertion delay
+lie 130 to 174 ps after the clock edge at the port over the three corners
+(``make check-views`` on run 21), because the block's clock insertion delay
 lies inside the model.
 
 Each output of a model has its own ``max_capacitance``, the largest
@@ -199,26 +199,27 @@ fF, and ``achillea_fme_CORNER.limits.rpt`` lists every output with its limit
 and what bound it. The inputs keep the writer's ``max_transition`` of 312.2
 to 320.0 ps, which the block's own cells confirm.
 
-The views of the release 1.0.1 layout give the output limits below, in fF.
-The same step recomputes them from the release 1.1 layout.
+The views of the release 1.1 layout (run 21) give the output limits below,
+in fF. ``org_ready`` has a stronger port buffer than the other outputs.
 
 ==================================== ============== ============== ==============
 Outputs                              SS             TT             FF
 ==================================== ============== ============== ==============
-``ref_ready``, ``org_ready``         55.5           81.6 to 81.7   89.8
-``desc_ready``, ``res_valid``        50.5 to 52.3   75.5 to 77.1   88.8 to 92.0
-``res_data``                         56.6 to 59.1   82.8 to 87.3   90.8 to 91.9
-``ahb_hrdata``                       40.5 to 41.4   65.0 to 66.6   91.4 to 91.9
-``ahb_hreadyout``, ``ahb_hresp``     40.9 to 41.3   65.4 to 66.0   91.6 to 91.8
-``scan_out``                         31.3 to 41.4   52.7 to 66.7   79.6 to 91.9
+``ref_ready``                        47.6           73.1           89.7
+``org_ready``                        149.1          182.2          182.2
+``desc_ready``, ``res_valid``        41.1 to 58.4   66.2 to 85.9   91.7 to 91.9
+``res_data``                         40.9 to 51.1   66.0 to 78.0   91.3 to 91.9
+``ahb_hrdata``                       40.2 to 41.4   64.7 to 66.4   91.1 to 91.9
+``ahb_hreadyout``, ``ahb_hresp``     40.9 to 41.3   65.3 to 66.0   91.7 to 91.9
+``scan_out``                         36.7 to 47.6   57.6 to 72.4   80.1 to 91.9
 ==================================== ============== ============== ==============
 
-The slew limit binds every output at SS and TT, and the driver's load limit
-binds 165 of the 174 at FF. OpenROAD lowered 17 outputs at SS, 57 at TT and
-2 at FF, by at most 2.5 fF. The lowest limit at every corner is that of
-``scan_out[27]``, whose driver is a BUFx2 of the SRAM flavour with 1.9 fF of
-port net, followed by ``scan_out[5]`` and ``scan_out[15]`` (SS 33.5 and 33.7
-fF). A top that keeps each output's load within its model's limit meets the
+The slew limit binds 167 of the 174 outputs at SS and 128 at TT, and the
+driver's load limit 157 at FF. OpenROAD lowered 7 outputs at SS and 45 at
+TT. The lowest limit at every corner is that of ``scan_out[1]``. The views
+of the release 1.0.1 layout gave 31.3 to 59.1 fF at SS, lowest at
+``scan_out[27]``.
+A top that keeps each output's load within its model's limit meets the
 block's slew and load limits in OpenROAD at every corner (``make
 check-views``, and ``make top-limits`` at SS and FF).
 
@@ -230,15 +231,14 @@ output's largest load and each input's largest slew, in the same way as the
 hand-off step. A model limit may exceed that figure by 0.02 fF or ps, twice
 the step at which the search stops, which also covers the top's stub wire
 at each port. The routed block is then timed in OpenROAD with every output
-at the model's limit, and no output may go over a limit there. On run 14's
-views the check gave the results below, and the port limits were checked
-on the views of the release 1.0.1 layout.
+at the model's limit, and no output may go over a limit there. On run 21's
+views the check gave the results below.
 
 =============================== ========================================= ==============================
 View                            Checked against                           Result
 =============================== ========================================= ==============================
 Models, SS, TT and FF           routed netlist and SPEF in the same top   largest difference 0.6 ps
-                                                                          (``scan_out[24]``, SS); limit
+                                                                          (``scan_out[9]``, SS); limit
                                                                           5 ps or 2%
 LEF outline                     frozen die and the GDS outline            281.232 x 200.880 um, equal
 LEF pins                        GDS pin shapes and labels                 565 pins (563 signal bits,
@@ -250,13 +250,13 @@ LEF obstructions                outline, pins and GDS (run 17)            M1 to 
 LEF, netlist and models         each other                                563 bits in 32 ports, same
                                                                           directions and widths
 Model port limits, SS, TT, FF   largest output load and input slew of     no limit over the figure,
-                                the routed netlist and SPEF in the same   largest excess 0.008 fF
-                                top                                       (``res_data[51]``, SS) and
-                                                                          0.009 ps (``ref_data[94]``,
-                                                                          TT)
+                                the routed netlist and SPEF in the same   largest excess 0.007 fF
+                                top                                       (``res_data[55]``, TT) and
+                                                                          0.008 ps (``ref_data[56]``,
+                                                                          SS)
 Model load limits, SS, TT, FF   routed block in OpenROAD at the model's   every output within its
                                 limits                                    limits, least slew slack
-                                                                          0.00 ps (``res_valid``, TT)
+                                                                          0.00 ps (``ahb_hrdata[16]``, TT)
 =============================== ========================================= ==============================
 
 Each check was also seen to fail on a faulty copy of a view: a model with

@@ -40,13 +40,17 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 17   dea6642   top trial  +6,651    0          +18.0     --       0     --         74,350   `17-top-trial`_
 18   925b196   mutants    --        --         --        --       --    104,405    --       `18-mutant-proofs`_
 19   86b7fbc   release    +14.1     0          +11.3     1        0     104,405    56,494   `19-release-1.0.1`_
+20   85461d0   sign-off   +1.7      0          +9.1      5        0     103,213    56,494   `20-power-recovery`_
+21   97eb360   release    +1.7      0          +9.1      5        0     103,213    56,494   `21-release-1.1`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
 `14-worst-paths`_. Run 17 is the trial top laid out from the views of run
 16. Its slacks are the top's in ``shift`` (setup at SS, hold the worst of
 SS and FF), its DRC count is that of the corrected abstract (52 with the
-abstract of release 1.0), and its area is the top die's.
+abstract of release 1.0), and its area is the top die's. Run 20 is the power recovery of release 1.1; its row gives the final
+layout, whose sign-off run failed only DRC and LVS on a stale GDS, and its
+record gives the trials before it.
 
 Runs 08 to 19 ran outside CI, which takes the flow through routing on every
 landing. Runs 09 to 14, 16 and 19 are whole sign-off runs, and runs 16 and
@@ -74,3 +78,5 @@ check holds later runs to them.
 .. _17-top-trial: 17-top-trial.rst
 .. _18-mutant-proofs: 18-mutant-proofs.rst
 .. _19-release-1.0.1: 19-release-1.0.1.rst
+.. _20-power-recovery: 20-power-recovery.rst
+.. _21-release-1.1: 21-release-1.1.rst

@@ -26,7 +26,8 @@ cycles a block. `make release` on a clean clone of the release commit, with
 an empty home folder and the locked limits beside it, rebuilt the block from
 RTL to GDS, ran every project check, the mutant proofs, the hand-off views'
 read-back and the trial top, and ran the sign-off command with the release
-bars: **SIGNOFF PASS**, with nothing open (run 21). The outline is frozen.
+bars: **SIGNOFF PASS**, with nothing open (run 21, commit 97eb360, 73
+minutes). The outline is frozen.
 Release 1.0.1 stays buildable from its tag.
 
 The table below gives the targets against the figures of run 21.
@@ -50,7 +51,8 @@ The table below gives the targets against the figures of run 21.
 | Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | sign-off goals |
 | Cells, synthesized | about 85,000 planned | 103,213 | sign-off |
 | Timing models against the layout | 5 ps or 2% | 0.6 ps at most | `make check-views` |
-| Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins (run 17) | `make top-trial` |
+| Model output load limits | within the layout's | 36.7 to 149.1 fF at SS, at most 0.007 fF over | `make check-views` |
+| Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins (run 21) | `make top-trial` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | sign-off |
 
 ## Closed and open
@@ -102,7 +104,8 @@ Still open:
 
 ## Release 1.1
 
-Release 1.1 is recorded in `runs/21-release-1.1.rst` (tag `v1.1`), with the
+Release 1.1 is commit 97eb360 (tag `v1.1`), recorded in
+`runs/21-release-1.1.rst`, with the
 power work in `runs/20-power-recovery.rst`. The RTL gates every macro clock
 pin by access and the table and tile registers by their loads, through
 `fme_clock_gate`, and changes no function: the locked bench passes as it
@@ -175,7 +178,7 @@ Other targets:
 Each own check has a `-bad` target, or a case under `tests/cases/`, on which
 it must fail. `.ci/run` is the CI script; it runs the bench checks, the flow
 through routing, the GDS, the views and the checks above except the whole
-sign-off run, which takes about 30 minutes and up to 36 GB.
+sign-off run, which takes about 75 minutes with the release bars (run 21).
 
 The sign-off command is the project's sign-off; what it does not pass is
 listed in `signoff/pending`, which is empty.
