@@ -137,6 +137,48 @@ bench-checks-bad: $(BUILD)/sim/files.f $(BENCH_CHECKS) $(WRAPPER_BENCH) tests/ca
 	@echo "bench-checks-bad: the bound of 2, the stuck read stage, the overrun head, the withheld winners," \
 		"the open macro gate, the open table gate, mutants 2 and 13, the cut test enables, in both benches, and the stray memories and gate fail as they must"
 
+# The release 1.0 bound-check list, kept as a listed miss since the macro
+# and table gates of release 1.1. Every run must fail, and only on gates
+# that open for a fill, a queue push or a table write while the engine is
+# quiet and on the gate count; a lane or SATD gate reported open fails this
+# target, as does any other failure.
+BOUND_LIST  := tb/fme_bound_checks.f
+BOUND_DIR   ?= $(CHECKS_DIR)/bound
+BOUND_RUNS  ?= $(BENCH_RUNS)
+BOUND_EXTRA ?=
+
+bench-bound: $(BUILD)/sim/files.f $(BOUND_LIST)
+	@mkdir -p $(BOUND_DIR)
+	@rm -f $(BOUND_DIR)/*.misses
+	@failed=0; for run in $(BOUND_RUNS); do \
+		test=$${run%:*}; seed=$${run#*:}; log=$(BOUND_DIR)/$$test.$$seed.log; \
+		$(BENCH_SIM) -F $(BOUND_LIST) $(BOUND_EXTRA) +test=$$test +seed=$$seed > $$log 2>&1; \
+		if grep -q '^BENCH PASS' $$log; then echo "bench-bound: $$test seed $$seed passed, the miss is gone"; failed=1; continue; fi; \
+		grep -q '^BENCH FAIL$$' $$log || { echo "bench-bound: $$test seed $$seed has no verdict"; failed=1; continue; }; \
+		grep '^BENCH FAIL: ' $$log | sed 's/^BENCH FAIL: [0-9.]* ns: //' > $(BOUND_DIR)/$$test.$$seed.misses; \
+		if grep -E 'g_lane\[|u_prim_satd|u_sec_satd' $(BOUND_DIR)/$$test.$$seed.misses; then \
+			echo "bench-bound: $$test seed $$seed reports a lane or SATD gate open"; failed=1; fi; \
+		if grep -v -E '^clock gate achillea_fme_tb\.dut\..*\.u_gate_check open with no block in flight$$|^[0-9]+ clock gates checked, 6 expected$$' \
+			$(BOUND_DIR)/$$test.$$seed.misses; then \
+			echo "bench-bound: $$test seed $$seed fails on something else"; failed=1; fi; \
+	done; \
+	cat $(BOUND_DIR)/*.misses | sed -e 's/^clock gate achillea_fme_tb\.dut\.//' -e 's/\.u_icg\.u_gate_check open.*//' \
+		| sort | uniq -c | sort -k2 > $(BOUND_DIR)/summary.txt; \
+	cat $(BOUND_DIR)/summary.txt; \
+	test $$failed -eq 0 && echo "bench-bound: every run fails only on macro, table and register gates opened while quiet, as listed"; \
+	exit $$failed
+
+# The same must fail when the window's read stage is held valid, which keeps
+# the lane gates open after the last block
+bench-bound-bad: $(BUILD)/sim/files.f $(BOUND_LIST) tests/cases/window_read_valid_stuck.sv
+	@mkdir -p $(CHECKS_DIR)/bad/bound
+	@if $(MAKE) --no-print-directory bench-bound BOUND_RUNS=workload:1 BOUND_DIR=$(CHECKS_DIR)/bad/bound \
+		BOUND_EXTRA=tests/cases/window_read_valid_stuck.sv > $(CHECKS_DIR)/bad/bound.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/bound.log; echo "bench-bound-bad: the stuck read stage passed"; exit 1; fi
+	@grep -q '^bench-bound: workload seed 1 reports a lane or SATD gate open$$' $(CHECKS_DIR)/bad/bound.log \
+		|| { cat $(CHECKS_DIR)/bad/bound.log; echo "bench-bound-bad: wrong failure"; exit 1; }
+	@echo "bench-bound-bad: the lane gates held open fail as they must"
+
 # Every run from an all-ones and from eight random two-state starts of the
 # design passes, assertions included
 bench-random: $(BUILD)/sim/files.f
@@ -150,4 +192,4 @@ bench-random: $(BUILD)/sim/files.f
 	test $$failed -eq 0 && echo "bench-random: $(words $(BENCH_RUNS)) runs from each of $(words $(BENCH_STARTS)) starts pass"; \
 	exit $$failed
 
-.PHONY: bench-checks bench-checks-bad bench-random
+.PHONY: bench-checks bench-checks-bad bench-random bench-bound bench-bound-bad
