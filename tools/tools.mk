@@ -18,3 +18,6 @@ tools-check:
 	done
 
 .PHONY: tools-check
+
+include tools/eco.mk
+include tools/eco_bench.mk
