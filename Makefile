@@ -89,6 +89,16 @@ release: $(OWN_CHECKS)
 	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
 
 # -----------------------------------------------------------------------------
+# Release 1.2 ECO
+# -----------------------------------------------------------------------------
+
+# RTL checks and the testbench of the patched copy, as CI runs them
+eco-test: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_test
+
+.PHONY: eco-test
+
+# -----------------------------------------------------------------------------
 # Reports of the routed layout
 # -----------------------------------------------------------------------------
 
