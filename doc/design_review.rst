@@ -13,7 +13,9 @@ from a later reading of the plan and the requirements. Changes made to the
 architecture while the RTL was written are listed as R24 and R25. A reading
 of the requirements gave R26, and one of the routed design R27. The clock
 gating of release 1.1 was reviewed the same way, by a reader who had no part
-in it, and gave R28 to R32. Each row gives the failing case, its
+in it, and gave R28 to R32. The frame barrier of release 1.2 was reviewed
+against the requirements, the plan and the release 1.1 RTL and interface
+before its RTL was written, and gave R33 to R37. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument.
 
@@ -252,3 +254,55 @@ The table below lists every finding.
      - Text corrected: the tree builder balances each macro gate against the
        taps and their leaves.
      - ``make check-clock``, skew 26.6 ps at SS
+   * - R33
+     - A hold written by the firmware alone cannot keep frames apart: the
+       CONTROL write lands three clk edges after its data phase at best, and
+       by then up to 68 descriptors of frame N+1 are in the skid buffer,
+       queue and contexts, to be costed with frame N's tables.
+     - serious
+     - Descriptor bit 55 marks a frame's first descriptor, and an armed hold
+       stops the queue head at it. The table access condition widens to the
+       held state.
+     - ``barrier`` part of the four-part run (frames streamed across
+       boundaries, hold armed at random points, every result against the
+       model with its frame's tables)
+   * - R34
+     - With ``held`` = 1, a clear and a set of ``hold`` 2.5 ns apart let
+       descriptors start in the gap, and STATUS polls that follow still read
+       the old ``held`` through the synchronizer, so the next table access is
+       refused.
+     - serious
+     - A ``hold`` change is sent to clk only after the previous value is
+       echoed, and STATUS bit 2 reads 0 while the echo, the sent value or
+       ``hold`` differ from CONTROL. The first RTL compared only the sent
+       value and the echo, which lag ``hold`` by one hclk edge, and the
+       bench caught it; ``hold`` itself was added to the term.
+     - ``barrier_race`` part (clear and set 0 to 3 hclk apart, hclk phase
+       swept over a clk period, descriptors always offered)
+   * - R35
+     - The frozen functional SDC names only the release 1.1 crossing flops,
+       so the new hold flop would be timed as an hclk to clk path, 258 ps
+       of setup and a hold check that needs about 220 ps of buffers.
+     - serious
+     - An ECO constraints file beside the frozen ones bounds ``hold_send``
+       to one clk period with no hold check. The clk to hclk bits leave from
+       ``status_clk``, which the frozen SDC covers.
+     - ``make eco-crossings`` at SS and FF, sign-off's slack and crossings
+       checks on the ECO layout
+   * - R36
+     - A read of CONTROL in the cycle after a write to it returns the old
+       value, because read data is taken at the end of the address phase
+       and write data comes in the data phase.
+     - minor
+     - The CONTROL read data and the ``hold`` term of STATUS bit 2 take the
+       write data of a CONTROL write in its data phase.
+     - ``registers``, ``barrier_race`` part (back-to-back write and read,
+       both values)
+   * - R37
+     - With ``hold`` = 1 and the engine idle, ``rst_n`` changes STATUS bits
+       1 and 2 on one clk edge, and their synchronizers can resolve an hclk
+       cycle apart, so STATUS shows held and in reset together.
+     - minor
+     - Bit 2 reads 0 while bit 1 reads 1.
+     - ``barrier_reset`` part (``rst_n`` asserted and released at swept
+       phases with STATUS read every hclk cycle)

@@ -100,7 +100,8 @@ Bits         Field    Meaning
 52:50        set      base filter set ``S``
 53           last     last block of its CTU
 54           ctu_end  ends the CTU without a block; other fields are ignored
-55           --       reserved, ignored
+55           barrier  first descriptor of a frame (release 1.2, frame barrier);
+                      ignored in release 1.1 and while ``hold`` is 0
 63:56        tag      returned in the result
 ============ ======== ==========================================================
 
@@ -175,8 +176,11 @@ Address         Name    Access Contents
 =============== ======= ====== ==========================================================
 0x0000          ID      RO     0x464D4501
 0x0004          STATUS  RO     bit 0: engine busy; bit 1: clk side in reset (both
-                               synchronized to hclk)
+                               synchronized to hclk); bit 2: ``held`` (release 1.2,
+                               frame barrier)
 0x0008          CONFIG  RO     bits 3:0 ``LANES``
+0x000C          CONTROL RW     bit 0 ``hold`` (release 1.2, frame barrier); reset to 0
+                               by ``hresetn``. Release 1.1 answers ERROR.
 0x1000-0x103C   LAMBDA  RW     16 entries, bits 11:0
 0x1100-0x11FC   MVDRATE RW     64 entries, bits 7:0
 0x1200-0x120C   FRATE   RW     4 entries, bits 7:0
@@ -185,7 +189,8 @@ Address         Name    Access Contents
 0x6000-0x7FFC   VCOEF   RW     as HCOEF, from 0x6000
 =============== ======= ====== ==========================================================
 
-A write to ID, STATUS or CONFIG gets ERROR. Read data above the field width is
+A write to ID, STATUS or CONFIG gets ERROR. CONTROL bits 31:1 read 0 and
+ignore writes. Read data above the field width is
 0, and write data above it is ignored. Tap addresses 12 to 15 of a
 coefficient entry are accesses like the others: when performed they read 0
 and ignore writes.
@@ -207,6 +212,101 @@ accepted before the check makes the access refused. While STATUS bit 1 reads
 1 (the clk side is in reset, as seen from hclk), every table and coefficient
 access gets ERROR and changes nothing. A clk-side access takes at most 12 clk
 cycles from the request being seen to the acknowledge.
+
+Frame barrier
+=============
+
+Release 1.2 adds a frame barrier, so that the firmware can load the next
+frame's tables while the motion search goes on sending descriptors. The
+motion search sets ``barrier`` on the first descriptor of each frame. While
+CONTROL ``hold`` is 1, a barrier descriptor that reaches the head of the
+descriptor queue waits there unstarted, and every later descriptor waits
+behind it. The queue goes on taking descriptors while it has room, and the
+descriptors ahead of the barrier run to their results. Fills and results
+are not affected.
+
+Normal sequence
+---------------
+
+The firmware separates frame N from frame N+1 as follows.
+
+1. Write CONTROL ``hold`` = 1 at any time during frame N, before the first
+   descriptor of frame N+1 reaches the queue head.
+2. Read STATUS until bit 2 ``held`` reads 1. The barrier descriptor of frame
+   N+1 is then waiting at the head and every block of frame N has left the
+   cost unit.
+3. Write the lambda, rate and coefficient entries of frame N+1. Each access
+   is performed and gets OKAY.
+4. Write CONTROL ``hold`` = 0. The barrier descriptor starts and is costed
+   with the tables as loaded.
+
+Rules
+-----
+
+The barrier follows the rules below. A clk cycle count is taken from the
+hclk rising edge that ends the data phase of the CONTROL write.
+
+============================== ==========================================================
+Item                           Behaviour
+============================== ==========================================================
+``hold`` = 0 throughout        The block behaves as release 1.1, cycle for cycle;
+                               ``barrier`` is ignored.
+``hold`` = 1                   A barrier descriptor at the queue head waits unstarted
+                               with every later descriptor behind it. Intake goes on
+                               while the queue has room. A ``ctu_end`` descriptor with
+                               ``barrier`` set waits in the same way and frees its CTU's
+                               buffers only after it starts.
+``held`` (STATUS bit 2)        1 when, under the ``hold`` value last written, a barrier
+                               descriptor waits at the head and no block is in flight or
+                               pending in the cost unit. It reads 0 while bit 1 reads 1
+                               and while the clk side has not yet echoed the last CONTROL
+                               write.
+After a read of ``held`` = 1   Every table and coefficient access is performed, never
+                               refused, until the next CONTROL write or a reset of
+                               either domain. The access condition of the table access
+                               section widens to: the engine empty, or ``held``.
+``hold`` written 0             The waiting descriptor starts within 10 clk cycles, when
+                               the CONTROL write before came at least 6 hclk cycles
+                               earlier. It never starts while a table access is being
+                               performed: if one is, the descriptor starts within 3 clk
+                               cycles after the access ends on the clk side.
+``hold`` written 1 after the   Takes effect at the next barrier descriptor.
+barrier descriptor started
+Back-to-back CONTROL writes    The clk side takes a new ``hold`` value only once it has
+                               echoed the previous one, about 6 hclk cycles. A value
+                               that stands for less than that may never reach the clk
+                               side; the last value written always does.
+CONTROL read after a write     A read addressed in the cycle after a CONTROL write
+                               returns the written value. STATUS read then returns
+                               ``held`` for the written value.
+============================== ==========================================================
+
+Bound on the start
+------------------
+
+After the write, ``hold`` crosses to clk through a two-flop synchronizer one
+hclk edge after the data phase ends (3.5 clk cycles), the synchronizer takes
+up to 3 clk edges, the held state clears at the next edge and the descriptor
+is taken at the edge after. The sum, 8.5 cycles with one cycle for a
+synchronizer that resolves late, is rounded to the bound of 10.
+
+Resets
+------
+
+Each reset alone acts on the barrier as given below.
+
+============================== ==========================================================
+Reset                          Behaviour
+============================== ==========================================================
+``hresetn`` alone              Clears ``hold``. The waiting descriptor starts once the
+                               clk side sees ``hold`` = 0, at most 10 clk cycles after
+                               the internal hclk reset is active.
+``rst_n`` alone                Queues and contexts are emptied as in release 1.1, the
+                               waiting descriptor with them. ``hold`` keeps its value,
+                               so the next barrier descriptor to reach the head waits.
+                               ``held`` reads 0 until then.
+Both                           ``hold`` is 0 and the queues are empty.
+============================== ==========================================================
 
 Resets
 ======

@@ -662,6 +662,69 @@ is the stricter count, and allows at most 28%.
 
 Hold is repaired with the slowest listed buffer, since no HB cell is listed.
 
+Frame barrier (release 1.2)
+===========================
+
+The firmware loads the next frame's lambda and rate tables, and sometimes new
+coefficients, at a frame boundary, while the motion search already sends the
+next frame's descriptors. Up to 68 descriptors (skid buffer, queue, head and
+both contexts) can be inside the block when a CONTROL write lands, so a hold
+set by the firmware alone cannot separate the frames. The motion search
+marks the first descriptor of a frame with ``barrier``, and the firmware
+arms ``hold``, which stops the queue at that descriptor. The interface
+document gives the behaviour seen at the ports and registers.
+
+Release 1.2 is made as a functional ECO on the routed release 1.1 database.
+The release 1.1 RTL, constraints and flow are unchanged, and ``make final``
+still gives its routed database. The RTL, model and testbench changes are
+patches in ``eco/`` that make applies to a copy in the build folder.
+
+Registers and crossing
+----------------------
+
+The change adds the registers below.
+
+=================================== ====== ===========================================
+Register                            Clock  Function
+=================================== ====== ===========================================
+``u_ctrl.u_ahb.control_phase``      hclk   data phase of a CONTROL write
+``u_ctrl.u_ahb.hold``               hclk   CONTROL bit 0
+``u_ctrl.u_ahb.hold_send``          hclk   value sent to clk
+``u_ctrl.u_hold_sync``              clk    two-flop synchronizer of ``hold_send``
+``u_ctrl.status_clk[2]``            clk    echo of the synchronized ``hold``
+``u_ctrl.status_clk[3]``            clk    ``held``
+``u_ctrl.u_status_sync`` bits 2, 3  hclk   synchronizers of the echo and ``held``
+``u_desc_queue.out_data[55]``       clk    head ``barrier`` bit
+=================================== ====== ===========================================
+
+``hold_send`` takes ``hold`` only while the echo equals ``hold_send``, so
+that a new value is sent only after the clk side has returned the previous
+one. A quick clear and set therefore cannot leave the hclk side reading a
+``held`` that belongs to the earlier value. STATUS bit 2 is the synchronized
+``held`` ANDed with ``hold``, ``hold_send`` and the echo, and with the
+inverse of bit 1, so it reads 0 while any of them disagree or the clk side is
+in reset. The CONTROL read data and the ``hold`` term of bit 2 take the
+write data of a CONTROL write in its data phase, so that a read addressed in
+the next cycle sees the written value.
+
+On clk, ``held`` is set when the synchronized ``hold`` is 1, the queue head
+is valid with ``barrier`` set and the sequencer is idle (no context, no block
+in flight and none pending in the cost unit). It stays set while a table
+access that it allowed is still in progress (``desc_hold`` high). The head's
+start into the sequencer is blocked while the synchronized ``hold`` and the
+head's ``barrier`` bit are both 1, and while ``held`` is 1. The table access
+check of ``u_ctrl.u_table`` performs an access when the engine is idle or
+``held`` is 1. With ``hold`` at 0 throughout, ``held`` stays 0 and the block
+is cycle for cycle release 1.1. ``desc_ready`` and the descriptor input path
+are not touched.
+
+``hold_send`` to ``u_hold_sync`` is the only new hclk to clk path. The
+release 1.1 constraints name only the 1.1 crossing flops, so the ECO has a
+constraints file of its own, used beside the frozen ones, that gives this
+path the same bound as the table request (one clk period, clock latency
+ignored, no hold check). The two new status bits leave from ``status_clk``,
+which the release 1.1 constraints already cover.
+
 Size and sign-off
 =================
 
