@@ -21,3 +21,5 @@ tools-check:
 
 include tools/eco.mk
 include tools/eco_bench.mk
+include tools/eco_layout.mk
+include tools/eco_views.mk
