@@ -76,17 +76,38 @@ ci-flow: synth final early check-floorplan check-floorplan-bad check-scan-bad ch
 
 # The whole level from the checkout to GDS, the project's own checks on it
 # and on the hand-off views, then the sign-off command
-OWN_CHECKS := bench-checks bench-random gds check-floorplan check-clock check-layout audit \
+OWN_CHECKS := bench-checks bench-random bench-bound gds check-floorplan check-clock check-layout audit \
 	scan-shift reset-x equiv mutant-proofs handoff check-views top-trial
 
+# The project's own checks of the ECO: its bench, the release 1.1 runs on
+# both RTLs, the routed layout, crossings, clock, audit, equivalence with the
+# patched synthesis, scan shift and four-state reset of its netlist, and its
+# hand-off views read back
+ECO_OWN_CHECKS := eco-bench eco-bench-compare eco-paths eco-check-layout eco-audit eco-crossings eco-check-clock \
+	eco-equiv eco-scan-shift eco-reset-x eco-picture eco-handoff eco-check-views eco-top-trial eco-lef-compare eco-model-compare
+
+# Both configurations, the block (release 1.1's layout) and the ECO, are
+# signed off side by side once every own check has passed
 signoff: CLOCK_DEF_STAGE = final
-signoff: $(OWN_CHECKS)
+signoff: $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
+	$(MAKE) --no-print-directory -j 2 signoff-block signoff-eco
+
+signoff-block:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+
+signoff-eco:
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco_full
 
 # The same with the release bars, under which nothing may stay open
 release: CLOCK_DEF_STAGE = final
-release: $(OWN_CHECKS)
+release: $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
+	$(MAKE) --no-print-directory -j 2 release-block release-eco
+
+release-block:
 	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
+
+release-eco:
+	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/eco_release
 
 # -----------------------------------------------------------------------------
 # Release 1.2 ECO
@@ -96,7 +117,17 @@ release: $(OWN_CHECKS)
 eco-test: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_test
 
-.PHONY: eco-test
+# Clock skew and insertion of the ECO layout
+eco-check-clock: $(ECO_DEF)
+	$(CLOCK_CHECK) $(ECO_DEF)
+
+eco-signoff: $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco_full
+
+eco-release: $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
+	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/eco_release
+
+.PHONY: eco-test eco-check-clock eco-signoff eco-release signoff-block signoff-eco release-block release-eco
 
 # -----------------------------------------------------------------------------
 # Reports of the routed layout

@@ -725,6 +725,44 @@ path the same bound as the table request (one clk period, clock latency
 ignored, no hold check). The two new status bits leave from ``status_clk``,
 which the release 1.1 constraints already cover.
 
+The ECO
+-------
+
+The change is made on the routed release 1.1 database after fill, because
+that is the layout that was signed off and that ``make final`` rebuilds byte
+for byte. The ECO stage (``eco/barrier.tcl`` with the netlist change in
+``eco/barrier_netlist.tcl``) finds every object by register name, port or
+macro pin, checks the structure of the three gates it splices into, and
+stops if any differs. The netlist change is written by hand rather than
+copied from synthesis, because the patched synthesis restructures the
+logic around the changed registers and a copied cone would leave dead
+gates that could not be removed without removing start cells. Every new
+gate is built from register outputs and ports, the internal resets
+included.
+
+The patch plan below was taken from the netlist change list and gives the
+ECO configuration's own goals.
+
+================================ ======= =============================================
+Item                             Plan    Content
+================================ ======= =============================================
+Flops added                      12      seven hclk, five clk, ``SDFHx1`` RVT
+Gates added                      56      decode, ``hold`` and echo logic, held, start
+                                         block, response terms, inverters for QN
+Start cells moved or removed     0       fill under new cells aside
+Nets rerouted                    at most new nets, moved pins, clock leaves, scan
+                                 150     links and scan enables, and the router's
+                                         changes to neighbouring nets
+================================ ======= =============================================
+
+Fill and decap cells under the chosen sites are removed, the new cells are
+placed on the freed sites beside their loads with every start cell locked,
+and the gaps are filled again. Each new flop joins the nearest ungated leaf
+net of its clock, and its domain's scan chain between two existing flops,
+so that chain 0 and chains 33, 36 and 57 grow by seven, one, two and two
+flops and no chain ends on a synchronizer's first stage. Only the touched
+nets are rerouted, by incremental global routing and detailed routing.
+
 Size and sign-off
 =================
 

@@ -41,6 +41,8 @@ sdc  = ["constraints/achillea_fme_shift.sdc", "eco/achillea_fme_eco.sdc"]
 start = "$build/layout/final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# Own targets from the patch plan: 12 flops and 56 gates added, no start
+# cell moved or removed, at most 150 nets rerouted
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -51,11 +53,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 60
+max    = 68
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 150
 
 # -----------------------------------------------------------------------------
 # Macros and their models
