@@ -15,3 +15,21 @@ achillea_fme,setup_slack_ns,0.001655
 achillea_fme,synth_cells,103213
 achillea_fme,timed_endpoints,77808
 achillea_fme,wire_length_um,805013
+achillea_fme_eco,bench_barrier_start_lower_cycles,4
+achillea_fme_eco,bench_barrier_start_upper_cycles,10
+achillea_fme_eco,bench_cycles_per_block,323
+achillea_fme_eco,bench_cycles_per_tile,323
+achillea_fme_eco,bench_cycles_per_tile_32x32,316
+achillea_fme_eco,cell_area_um2,17237
+achillea_fme_eco,core_area_um2,54429.8
+achillea_fme_eco,die_area_um2,56493.9
+achillea_fme_eco,excepted_endpoints,192
+achillea_fme_eco,exceptions,18
+achillea_fme_eco,hold_slack_ns,0.009261
+achillea_fme_eco,max_delays_ns,10.714
+achillea_fme_eco,period_ns,0.714
+achillea_fme_eco,power_mw,146.706
+achillea_fme_eco,setup_slack_ns,0.00063
+achillea_fme_eco,synth_cells,101917
+achillea_fme_eco,timed_endpoints,77856
+achillea_fme_eco,wire_length_um,807107
