@@ -291,6 +291,38 @@ block's pins. At FF the worst input hold at the top, counted from the mean
 clock arrival, is 9.9 ps (``desc_data[45]``, ``make check-views`` on run
 14), or 3.9 ps after the 6 ps that flat timing can add.
 
+Release 1.2 views
+=================
+
+``make eco-handoff`` writes the same views of the release 1.2 ECO layout into
+``build/eco/handoff/``. The abstract is byte for byte release 1.1's, so a
+top placed for release 1.1 takes release 1.2 unchanged, and the output load
+limits are within 0.1 fF of release 1.1's. The constraints
+views carry the new crossing's exception (``hold_send`` into its clk
+synchronizer, one clk period, no hold check).
+
+The timing models differ from release 1.1's as given below (SS, the largest
+change of each group, from ``make eco-model-compare``).
+
+========================= ============ ===================================
+Arc group                 Change (ps)  Largest at
+========================= ============ ===================================
+AHB input setup           +177.0       ``ahb_hwdata[0]``
+AHB input hold            +66.1        ``ahb_hsize[1]``
+AHB clock to output       +43.2        ``ahb_hrdata[0]``
+Queue clock to output     +32.6        ``desc_ready``
+Fill clock to output      +10.0        ``org_ready``
+Other setup and hold      within 0.7
+========================= ============ ===================================
+
+The AHB changes come from the CONTROL decode and the new response terms,
+and the clk output changes from the ECO gates that load the flops behind
+those ports. Every port keeps its budget.
+
+The firmware's sequence for a frame barrier is given in the interface
+document (frame barrier, normal sequence). A top that does not use the
+barrier leaves CONTROL at 0, and the block then behaves as release 1.1.
+
 Approved cells
 ==============
 
