@@ -71,21 +71,22 @@ Timing
 ======
 
 The table below gives the touched paths at SS before (the release 1.1
-layout) and after, in ps, from the sign-off extraction (``make eco-paths``,
-first ECO layout).
+layout) and after, in ps, from the sign-off extraction (``make eco-paths``).
 
 =============================== ============== ==============
 Path group                      Setup before   Setup after
 =============================== ============== ==============
-Take, from ``out_valid``        265.0          169.6
-Take, from ``desc_valid``       156.5          129.9
+Take, from ``out_valid``        265.0          169.9
+Take, from ``desc_valid``       156.5          132.0
 Queue read, from ``out_valid``  233.6          208.4
-Table access, from ``idle_q``   94.7           68.8
-AHB response flops              444.3          379.6
-Into ``status_clk[2]``, ``[3]`` none           172.8
-From the start block flops      none           11.5
+Table access, from ``idle_q``   94.7           69.1
+AHB response flops              444.3          384.8
+Into ``status_clk[2]``, ``[3]`` none           172.3
+From the start block flops      none           11.8
 =============================== ============== ==============
 
+At FF the touched paths keep 27.1 ps of hold or more (into the CONTROL
+flops), and the block's worst hold stays at the release 1.1 path, +9.3 ps.
 The queue head's start path had 265.0 ps at SS before the gate was placed.
 The tightest new path runs from ``held`` into the table's access check, and
 ``held`` stands beside ``idle_q`` on its clock leaf for it. The crossing
