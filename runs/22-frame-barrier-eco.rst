@@ -142,7 +142,13 @@ which had no rows yet. Lines from its report::
     figures: ... power_mw=146.71 ... setup_slack_ns=0.001398 hold_slack_ns=0.009144 ...
 
 Mutants read 90% of the whole draw and 85% of the control draw, coverage
-100% of lines and branches, and the drop 1.56% (10.9 mV). The goals were
+100% of lines and branches, and the drop 1.56% (10.9 mV). The survivors
+(0, 7 and 13, and 103, 105 and 108 of the control draw) make the same
+changes as release 1.1's survivors 0, 7, 13, 102, 104 and 107, which the
+bound checkers and the mutant proofs answer. The draw's mutants in the new
+logic (the start block, the queue's ready, the ``hold`` synchronizer) are
+all caught, and release 1.1's survivor 2 is now caught by the four-part
+run. The goals were
 then set from the patch plan (68 cells, at most 150 nets, none moved or
 removed), the reset gates moved, and ``--record`` run on the final ECO
 layout with the bench, size, placement, routing, timing, power, frozen and
