@@ -167,5 +167,6 @@ engine is quiet, in all twelve runs), on the window and original macro gates
 (fills while quiet, in one run) and on the gate count (46 gates against the
 6 it expects), never on a lane or SATD gate.
 
-Not run here: the views of the final ECO layout were built in the release
-run, not before it.
+The views of the final ECO layout were built and read back in this run's
+build folder (``make eco-check-views``, 78 timing and limit checks and 13
+abstract checks) and again in run 23.

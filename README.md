@@ -19,53 +19,77 @@ notes with the hand-off views (`integration.rst`). Runs are recorded in
 
 ## Status
 
-Release 1.1 is signed off. It gates every macro clock pin and two register
-groups by access, with no change of function, and takes the workload's
-power from 278.3 to 146.7 mW at the same clock, outline, cell list and 323
-cycles a block. `make release` on a clean clone of the release commit, with
-an empty home folder and the locked limits beside it, rebuilt the block from
-RTL to GDS, ran every project check, the mutant proofs, the hand-off views'
-read-back and the trial top, and ran the sign-off command with the release
-bars: **SIGNOFF PASS**, with nothing open (run 21, commit 97eb360, 73
-minutes). The outline is frozen.
-Release 1.0.1 stays buildable from its tag.
+Release 1.2 adds a frame barrier, so that the firmware can load the next
+frame's tables without refused accesses while descriptors keep arriving
+(descriptor bit 55, CONTROL `hold` at 0x000C, STATUS bit 2 `held`; see
+`doc/interface.rst`). It is a functional ECO on release 1.1's routed
+database: the release 1.1 RTL, constraints, bench and flow are unchanged and
+`make final` still builds release 1.1's routed DEF byte for byte, while the
+RTL and bench changes are patches in `eco/` and the ECO stage adds 12 flops
+and 56 gates with no start cell moved or removed (run 22). Both sign-off
+configurations, the block (`signoff/achillea_fme.toml`, release 1.1's
+layout) and the ECO (`signoff/achillea_fme_eco.toml`), are built and
+signed off by `make release`. **Release 1.2 is not signed off yet.** On a
+clean clone of commit 9e6cb8d every own check of both configurations
+passed, but both sign-off runs were stopped a few minutes in, before a
+verdict (run 23). The whole ECO sign-off passed on the first ECO layout but
+for a goal since set from the patch plan, and the checks that move with the
+layout passed on the final one (run 22).
 
-The table below gives the targets against the figures of run 21.
+Release 1.1 is signed off (run 21, commit 97eb360). It gates every macro
+clock pin and two register groups by access, and takes the workload's power
+from 278.3 to 146.7 mW. The outline is frozen.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput, 8x8 blocks | at most 360 cycles a block | 323 | bench `workload` |
-| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | bench `large` |
-| Stage turnaround | at most 4 cycles | 4 | bench checker, `make bench-checks` |
-| Setup, func, SS / TT / FF | 0 ps | +1.7 / +104.4 / +157.9 ps | sign-off |
-| Setup, shift, SS | 0 ps | +6.54 ns | sign-off |
-| Hold, SS and FF, both modes | 0 ps | +37.5 (SS), +9.1 (FF) ps | sign-off |
-| TNS, every mode and corner | 0 | 0 | sign-off |
-| clk skew, SS | 60 ps | 26.6 ps | `make check-clock` |
-| clk insertion, SS | 380 ps | 323.4 (latest pin), 307 (mean) ps | `make check-clock`, sign-off |
-| Power, sustained workload | at most 230 mW (goal) | 146.7 mW (278.3 in release 1.0) | sign-off goals |
-| Static IR drop | 3% per rail | 1.56% (10.9 mV) | sign-off |
-| Router and DRC violations | 0 | 0 | flow and sign-off |
-| Off-list instances, routed | 0 | 0 of 259,521 | `make audit` |
-| SLVT share, routed | at most 28% | 3.69% | `make audit` |
-| Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | sign-off goals |
-| Cells, synthesized | about 85,000 planned | 103,213 | sign-off |
-| Timing models against the layout | 5 ps or 2% | 0.6 ps at most | `make check-views` |
-| Model output load limits | within the layout's | 36.7 to 149.1 fF at SS, at most 0.007 fF over | `make check-views` |
-| Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins (run 21) | `make top-trial` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | sign-off |
+The table below gives the targets against the figures of release 1.1 (run 21) and of the release 1.2 ECO layout (run 22).
+
+| Target | Limit | Release 1.1 | Release 1.2 ECO | Source |
+|---|---|---|---|---|
+| Throughput, 8x8 blocks | at most 360 cycles a block | 323 | 323 | bench `workload` |
+| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | 316 | bench `large` |
+| Stage turnaround | at most 4 cycles | 4 | not changed by the ECO | bench checker, `make bench-checks` |
+| Barrier start after `hold` is cleared | at most 10 clk cycles (specification) | -- | 4 to 10 seen from the ports | bench, four-part run |
+| Setup, func, SS / TT / FF | 0 ps | +1.7 / +104.4 / +157.9 ps | +0.6 / +104.7 / +158.0 ps | sign-off |
+| Setup, shift, SS | 0 ps | +6.54 ns | +6.54 ns | sign-off |
+| Hold, SS and FF, both modes | 0 ps | +37.5 (SS), +9.1 (FF) ps | +35.8 (SS), +9.3 (FF) ps | sign-off |
+| TNS, every mode and corner | 0 | 0 | 0 | sign-off |
+| New crossings, SS / FF | within one clk period | -- | +503.8 / +617.0 ps (`hold_send`) | `make eco-crossings` |
+| clk skew, SS | 60 ps | 26.6 ps | 26.6 ps | `make check-clock`, `make eco-check-clock` |
+| clk insertion, SS | 380 ps | 323.4 (latest pin), 307 (mean) ps | 323.0, 306 ps | the same, sign-off |
+| Power, sustained workload | at most 230 mW (goal) | 146.7 mW | 146.7 mW | sign-off goals |
+| Static IR drop | 3% per rail | 1.56% (10.9 mV) | 1.56% (10.9 mV, first ECO layout) | sign-off |
+| Router and DRC violations | 0 | 0 | 0 | flow and sign-off |
+| Off-list instances, routed | 0 | 0 of 259,521 | 0 of 259,649 | `make audit`, `make eco-audit` |
+| SLVT share, routed | at most 28% | 3.69% | 3.68% | the same |
+| Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | frozen, the same | sign-off goals and frozen check |
+| ECO cells moved / removed / added | 0 / 0 / at most 68 (own goals) | -- | 0 / 0 / 68 | sign-off goals |
+| ECO nets rerouted | at most 150 (own goal) | -- | 141 | sign-off goals |
+| Cells, synthesized | about 85,000 planned | 103,213 | 101,917 (patched RTL) | sign-off |
+| Timing models against the layout | 5 ps or 2% | 0.6 ps at most | 0.6 ps at most | `make check-views`, `make eco-check-views` |
+| Model output load limits | within the layout's | 36.7 to 149.1 fF at SS | 36.7 to 149.1 fF, within 0.1 fF of release 1.1 | the same |
+| Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins | passes (run 23) | `make top-trial`, `make eco-top-trial` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars (run 21) | not reached: run 23 stopped before a verdict | sign-off |
 
 ## Closed and open
 
+Done for release 1.2, short of its sign-off verdict: the frame barrier, as
+an ECO on the signed-off layout with its own sign-off configuration, goals
+and frozen table (runs 22 and 23). The patched bench covers frames streamed across barriers with table
+updates between them, back-to-back CONTROL writes and reads, a quick clear
+and set of `hold` at swept phases, and either reset while held (review rows
+R33 to R37). The release 1.1 runs give the same results and cycles on the
+patched RTL (`make eco-bench-compare`), but for the register test, which
+changes at 0x000C.
+
 Closed in release 1.1: the workload's power is 146.7 mW against the goal of
-230 mW (278.3 mW in release 1.0). Every macro clock pin is gated by its
-port's access (38 gates), and the rate and lambda tables and the cost unit's
-original tiles have register gates, with the clock skew and insertion
-within their limits and every other figure met (runs 20 and 21). The timing
-models now give each output the load at which it meets its slew limit at
-that corner, and `make check-views` compares them with the layout.
+230 mW (278.3 mW in release 1.0), with every macro clock pin gated by its
+port's access and two register groups gated (runs 20 and 21). The timing
+models give each output the load at which it meets its slew limit.
 
 Still open:
+
+- Release 1.2 has no SIGNOFF PASS under the release bars: `make release`
+  on commit 9e6cb8d passed every own check, and its two sign-off runs were
+  stopped before a verdict (run 23).
 
 - The clock trunk is the tree builder's. No trunk is hand-built, and the
   double width and spacing rule does not keep it on M6 and M7; it also
@@ -84,15 +108,22 @@ Still open:
   proved. Sign-off's mutant table counts seven survivors (0, 2, 7 and 13 of
   30, and 102, 104 and 107 of 20), as sign-off counts them; each has a bound
   checker that catches it or a proof.
-- The locked bench's own bound-check list (`tb/fme_bound_checks.f`) is no
-  longer run: its count of six gates and its rule that every gate is closed
-  at rest do not hold with the macro gates. `tb/fme_gated_checks.f` runs the
-  same turnaround checker and checks the lane and SATD gates as before.
+- The locked bench's own bound-check list (`tb/fme_bound_checks.f`) fails,
+  and stays as a listed miss: `make bench-bound` runs it on every bench run
+  of the release 1.1 design, and passes only while every run fails on the
+  gates that open for table writes and fills while the engine is quiet (the
+  four coefficient macros, the table, and in one run the window and original
+  macros) and on its gate count (46 against 6), never on a lane or SATD
+  gate. Its count of six gates and its rule that every gate is closed at
+  rest do not hold with the macro gates. `tb/fme_gated_checks.f` checks the
+  lane and SATD gates as before.
 - No bench run reads or writes a register file in scan mode, so the
   `scan_mode` term of their gate enables is tested by the wrapper bench
   alone.
-- Setup at SS is +1.7 ps, limited by the descriptor port paths behind their
-  hold buffers. The margin steps that run 14 named (cloning the coefficient
+- Setup at SS is +1.7 ps in release 1.1 and +0.6 ps on the ECO layout,
+  limited by the descriptor port paths behind their hold buffers. The ECO
+  does not touch those paths; its new flops load eight clock leaves, which
+  moves the mean clock arrival that the port budgets count from. The margin steps that run 14 named (cloning the coefficient
   decode, splitting the H-to-V write enable) were not taken, since neither
   path is the worst.
 - The drop analysis adds the specified macro powers to the macros' Liberty
@@ -101,6 +132,43 @@ Still open:
   path is an estimate.
 - No top clock tree was built, and the trial top's GDS went through no DRC
   or LVS.
+- The ECO's gates load existing flops whose outputs also reach ports (the
+  clk reset synchronizer, `desc_hold`, the AHB response flops), so the
+  ECO's models give later clock-to-output than release 1.1's: `desc_ready`
+  by 32.6 ps at SS (20.8 at TT, 14.8 at FF), the other clk outputs by 10 to
+  14 ps, `ahb_hrdata` by up to 43 ps, and AHB input setup by up to 177 ps
+  (`make eco-model-compare`). Every port keeps its budget in sign-off. A
+  buffer beside each of those flops would take most of it back, at one
+  more cell each; it was not done.
+- The tightest new path, from `held` into the table's access check, has
+  11.8 ps at SS.
+- From the ports the bench sees the barrier descriptor's start only as a
+  bound: the lower bound is checked against 10 clk cycles and the upper one
+  (10 cycles, by the first descriptor taken with a full queue) is printed.
+  The case of `hold` cleared while a table access is performed cannot be
+  made from one in-order AHB master, and RTL simulation cannot show two
+  synchronizer flops resolving an hclk cycle apart (R37).
+- The release 1.1 bench's register run stops at its first 0x000C access on
+  the patched RTL, so that run is compared only up to there.
+- Scan chains 0 and 33 read inverted at `scan_out` against release 1.1,
+  because each gained an odd number of flops; the shift simulation reads the
+  ECO's chain report.
+- The tags of the releases are in the project's repository; a clone that
+  does not fetch tags finds each release by the commit that this file names.
+
+## Release 1.2
+
+The release 1.2 candidate is commit 9e6cb8d, recorded in
+`runs/23-release-1.2.rst`, with the ECO in `runs/22-frame-barrier-eco.rst`.
+It gets the tag `v1.2` once `make release` gives SIGNOFF PASS on it.
+It adds the frame barrier of `doc/interface.rst` by the patches
+`eco/barrier_rtl.patch` and `eco/barrier_bench.patch`, which make applies to
+a copy in `build/eco/src`, and by the ECO stage `eco/barrier.tcl` on release
+1.1's routed database. The ECO has its own sign-off configuration,
+`signoff/achillea_fme_eco.toml`, with the same limits, its own goals and a
+frozen table that keeps the ports, pins, pin order, outline and placement of
+release 1.1. Its views (`make eco-handoff`) have release 1.1's abstract byte
+for byte. Releases 1.1 and 1.0.1 stay buildable from their tags.
 
 ## Release 1.1
 
@@ -147,7 +215,8 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run signoff/achillea_fme.toml --only lock,design,bench,coverage`.
+It runs `signoff run signoff/achillea_fme.toml --only lock,design,bench,coverage`;
+`make eco-test` does the same for the ECO configuration.
 
 Other targets:
 
@@ -172,13 +241,22 @@ Other targets:
 | `make equiv` | equivalence of the routed netlist with the RTL |
 | `make path-report`, `make clock-regions`, `make clock-picture` | worst paths by group in both modes, clk insertion by region, and the clk tree picture |
 | `make ir-estimate` | the flow's own static drop estimate |
-| `make signoff` | everything above to GDS and the views, then the whole sign-off command |
+| `make eco-test` | sign-off's lock, design and bench checks of the ECO configuration |
+| `make eco-bench`, `make eco-bench-compare` | the patched bench, and the release 1.1 runs on both RTLs |
+| `make eco-synth`, `make eco-layout` | synthesis of the patched RTL, and the ECO stage on the routed layout |
+| `make eco-paths`, `make eco-crossings` | the touched paths before and after, and the new crossings |
+| `make eco-check-layout`, `make eco-audit`, `make eco-check-clock` | the routed checks on the ECO layout |
+| `make eco-equiv`, `make eco-scan-shift`, `make eco-reset-x` | equivalence with the patched synthesis, and the netlist simulations |
+| `make eco-handoff`, `make eco-check-views`, `make eco-lef-compare`, `make eco-model-compare` | the ECO's views, read back and compared with release 1.1's |
+| `make bench-bound` | the release 1.0 bound-check list, a listed miss |
+| `make signoff` | everything above to GDS and the views, then the whole sign-off command on both configurations |
 | `make release` | the same with the release bars |
 
 Each own check has a `-bad` target, or a case under `tests/cases/`, on which
 it must fail. `.ci/run` is the CI script; it runs the bench checks, the flow
-through routing, the GDS, the views and the checks above except the whole
-sign-off run, which takes about 75 minutes with the release bars (run 21).
+through routing, the GDS, the views, the ECO through routing with its
+checks, and the checks above except the whole sign-off runs and the ECO's
+views.
 
 The sign-off command is the project's sign-off; what it does not pass is
 listed in `signoff/pending`, which is empty.
