@@ -87,10 +87,12 @@ ECO_OWN_CHECKS := eco-bench eco-bench-compare eco-paths eco-check-layout eco-aud
 	eco-equiv eco-scan-shift eco-reset-x eco-picture eco-handoff eco-check-views eco-top-trial eco-lef-compare eco-model-compare
 
 # Both configurations, the block (release 1.1's layout) and the ECO, are
-# signed off side by side once every own check has passed
+# signed off once every own check has passed, one run after the other: a
+# whole sign-off run of this size takes most of the machine's memory, so two
+# side by side can run out of it. -k runs the second when the first fails.
 signoff: CLOCK_DEF_STAGE = final
 signoff: $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
-	$(MAKE) --no-print-directory -j 2 signoff-block signoff-eco
+	$(MAKE) --no-print-directory -j 1 -k signoff-block signoff-eco
 
 signoff-block:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
@@ -101,7 +103,7 @@ signoff-eco:
 # The same with the release bars, under which nothing may stay open
 release: CLOCK_DEF_STAGE = final
 release: $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
-	$(MAKE) --no-print-directory -j 2 release-block release-eco
+	$(MAKE) --no-print-directory -j 1 -k release-block release-eco
 
 release-block:
 	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
