@@ -43,7 +43,7 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 20   85461d0   sign-off   +1.7      0          +9.1      5        0     103,213    56,494   `20-power-recovery`_
 21   97eb360   release    +1.7      0          +9.1      5        0     103,213    56,494   `21-release-1.1`_
 22   9e6cb8d   ECO        +0.6      0          +9.3      --       0     101,917    56,494   `22-frame-barrier-eco`_
-23   9e6cb8d   release    --        --         --        --       0     101,917    56,494   `23-release-1.2`_
+23   d7cb623   release    +0.6      0          +9.3      --       0     101,917    56,494   `23-release-1.2`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
@@ -54,9 +54,9 @@ abstract of release 1.0), and its area is the top die's. Run 20 is the power rec
 layout, whose sign-off run failed only DRC and LVS on a stale GDS, and its
 record gives the trials before it. Run 22 is the frame barrier of release
 1.2, an ECO on run 21's layout. Its cells are the patched synthesis that
-equivalence compares with, and it has no global route of its own. Run 23
-passed every own check of both configurations, and its sign-off runs were
-stopped before a verdict.
+equivalence compares with, and it has no global route of its own. Run 23 is
+release 1.2: both configurations, the block and the ECO, signed off under
+the release bars from one clean clone; its row gives the ECO's figures.
 
 Runs 08 to 19 ran outside CI, which takes the flow through routing on every
 landing. Runs 09 to 14, 16 and 19 are whole sign-off runs, and runs 16 and

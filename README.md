@@ -29,18 +29,16 @@ RTL and bench changes are patches in `eco/` and the ECO stage adds 12 flops
 and 56 gates with no start cell moved or removed (run 22). Both sign-off
 configurations, the block (`signoff/achillea_fme.toml`, release 1.1's
 layout) and the ECO (`signoff/achillea_fme_eco.toml`), are built and
-signed off by `make release`. **Release 1.2 is not signed off yet.** On a
-clean clone of commit 9e6cb8d every own check of both configurations
-passed, but both sign-off runs were stopped a few minutes in, before a
-verdict (run 23). The whole ECO sign-off passed on the first ECO layout but
-for a goal since set from the patch plan, and the checks that move with the
-layout passed on the final one (run 22).
+signed off by `make release`. Release 1.2 is signed off: on a clean clone
+of commit d7cb623 (tag `v1.2`), `make release` passed every own check of
+both configurations and gave SIGNOFF PASS under the release bars for each
+(run 23).
 
 Release 1.1 is signed off (run 21, commit 97eb360). It gates every macro
 clock pin and two register groups by access, and takes the workload's power
 from 278.3 to 146.7 mW. The outline is frozen.
 
-The table below gives the targets against the figures of release 1.1 (run 21) and of the release 1.2 ECO layout (run 22).
+The table below gives the targets against the figures of release 1.1 (runs 21 and 23) and of the release 1.2 ECO layout (runs 22 and 23).
 
 | Target | Limit | Release 1.1 | Release 1.2 ECO | Source |
 |---|---|---|---|---|
@@ -56,7 +54,7 @@ The table below gives the targets against the figures of release 1.1 (run 21) an
 | clk skew, SS | 60 ps | 26.6 ps | 26.6 ps | `make check-clock`, `make eco-check-clock` |
 | clk insertion, SS | 380 ps | 323.4 (latest pin), 307 (mean) ps | 323.0, 306 ps | the same, sign-off |
 | Power, sustained workload | at most 230 mW (goal) | 146.7 mW | 146.7 mW | sign-off goals |
-| Static IR drop | 3% per rail | 1.56% (10.9 mV) | 1.56% (10.9 mV, first ECO layout) | sign-off |
+| Static IR drop | 3% per rail | 1.56% (10.9 mV) | 1.56% (10.9 mV) | sign-off |
 | Router and DRC violations | 0 | 0 | 0 | flow and sign-off |
 | Off-list instances, routed | 0 | 0 of 259,521 | 0 of 259,649 | `make audit`, `make eco-audit` |
 | SLVT share, routed | at most 28% | 3.69% | 3.68% | the same |
@@ -67,11 +65,11 @@ The table below gives the targets against the figures of release 1.1 (run 21) an
 | Timing models against the layout | 5 ps or 2% | 0.6 ps at most | 0.6 ps at most | `make check-views`, `make eco-check-views` |
 | Model output load limits | within the layout's | 36.7 to 149.1 fF at SS | 36.7 to 149.1 fF, within 0.1 fF of release 1.1 | the same |
 | Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins | passes (run 23) | `make top-trial`, `make eco-top-trial` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars (run 21) | not reached: run 23 stopped before a verdict | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars (runs 21 and 23) | SIGNOFF PASS, release bars (run 23) | sign-off |
 
 ## Closed and open
 
-Done for release 1.2, short of its sign-off verdict: the frame barrier, as
+Closed in release 1.2: the frame barrier, as
 an ECO on the signed-off layout with its own sign-off configuration, goals
 and frozen table (runs 22 and 23). The patched bench covers frames streamed across barriers with table
 updates between them, back-to-back CONTROL writes and reads, a quick clear
@@ -86,10 +84,6 @@ port's access and two register groups gated (runs 20 and 21). The timing
 models give each output the load at which it meets its slew limit.
 
 Still open:
-
-- Release 1.2 has no SIGNOFF PASS under the release bars: `make release`
-  on commit 9e6cb8d passed every own check, and its two sign-off runs were
-  stopped before a verdict (run 23).
 
 - The clock trunk is the tree builder's. No trunk is hand-built, and the
   double width and spacing rule does not keep it on M6 and M7; it also
@@ -158,9 +152,10 @@ Still open:
 
 ## Release 1.2
 
-The release 1.2 candidate is commit 9e6cb8d, recorded in
+Release 1.2 is commit d7cb623 (tag `v1.2`), recorded in
 `runs/23-release-1.2.rst`, with the ECO in `runs/22-frame-barrier-eco.rst`.
-It gets the tag `v1.2` once `make release` gives SIGNOFF PASS on it.
+`make release` on a clean clone of it gave SIGNOFF PASS under the release
+bars for both configurations, one after the other, in 130 minutes.
 It adds the frame barrier of `doc/interface.rst` by the patches
 `eco/barrier_rtl.patch` and `eco/barrier_bench.patch`, which make applies to
 a copy in `build/eco/src`, and by the ECO stage `eco/barrier.tcl` on release
