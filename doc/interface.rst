@@ -101,7 +101,8 @@ Bits         Field    Meaning
 53           last     last block of its CTU
 54           ctu_end  ends the CTU without a block; other fields are ignored
 55           barrier  first descriptor of a frame (release 1.2, frame barrier);
-                      ignored in release 1.1 and while ``hold`` is 0
+                      ignored in release 1.1 and while ``hold`` is 0, but
+                      returned in result bit 47 by revision B
 63:56        tag      returned in the result
 ============ ======== ==========================================================
 
@@ -119,7 +120,8 @@ Bits         Field    Meaning
 43:33        my       winner's vector y
 45:44        findex   winner's filter index, 0 to 3
 46           clamped  some tile read outside the window
-47           --       0
+47           barrier  revision B: the frame barrier mark (see below); 0 in
+                      releases 1.1 and 1.2 and in the spare-cell database
 55:48        tag      descriptor tag
 63:56        --       0
 ============ ======== ==========================================================
@@ -178,7 +180,9 @@ Address         Name    Access Contents
 0x0004          STATUS  RO     bit 0: engine busy; bit 1: clk side in reset (both
                                synchronized to hclk); bit 2: ``held`` (release 1.2,
                                frame barrier)
-0x0008          CONFIG  RO     bits 3:0 ``LANES``
+0x0008          CONFIG  RO     bits 3:0 ``LANES``; bits 7:4 ``revision``, 1 in revision B
+                               and 0 in releases 1.0 to 1.2 and in the spare-cell
+                               database
 0x000C          CONTROL RW     bit 0 ``hold`` (release 1.2, frame barrier); reset to 0
                                by ``hresetn``. Release 1.1 answers ERROR.
 0x1000-0x103C   LAMBDA  RW     16 entries, bits 11:0
@@ -306,6 +310,34 @@ Reset                          Behaviour
                                so the next barrier descriptor to reach the head waits.
                                ``held`` reads 0 until then.
 Both                           ``hold`` is 0 and the queues are empty.
+============================== ==========================================================
+
+Barrier in the result
+=====================
+
+Revision B of release 1.3 returns the frame barrier in result bit 47, so
+that a unit downstream of the results can find the frame boundary without
+counting results. The firmware tells the revisions apart by CONFIG bits 7:4.
+Bit 47 follows the descriptors alone and does not depend on ``hold``.
+
+============================== ==========================================================
+Case                           Result bit 47
+============================== ==========================================================
+Block descriptor with          1
+``barrier`` set
+``ctu_end`` descriptor with    Gives no result. The mark waits and is returned by the
+``barrier`` set                result of the next block descriptor, however long the
+                               block comes after it.
+Several ``ctu_end`` barriers   One mark: the next block's result has bit 47 set once.
+before one block
+Block descriptor with          0, unless a ``ctu_end`` barrier came between the
+``barrier`` clear              previous block descriptor and this one
+``rst_n``                      Clears a waiting mark with the queues. A ``ctu_end``
+                               barrier taken before the reset does not mark the first
+                               result after it; one taken after the reset does.
+``hresetn`` alone              No effect on the mark or on bit 47.
+No descriptor with ``barrier`` Bit 47 is 0 and the block behaves as release 1.2, cycle
+set                            for cycle, but for CONFIG bits 7:4.
 ============================== ==========================================================
 
 Resets

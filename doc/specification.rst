@@ -763,6 +763,131 @@ so that chain 0 and chains 33, 36 and 57 grow by seven, one, two and two
 flops and no chain ends on a synchronizer's first stage. Only the touched
 nets are rerouted, by incremental global routing and detailed routing.
 
+Spare cells and revision B (release 1.3)
+========================================
+
+A base-layer tape-out leaves later changes to metal alone. Release 1.3
+therefore adds spare cells to the routed release 1.2 layout, as a placement
+ECO whose database is the tape-out database (``achillea_fme_spare``), and
+then makes revision B as a metal-only change that rewires some of those
+spares and adds nothing (``achillea_fme_metal``). The spare set below was
+sized with revision B's function already known, from the two planning cases
+of the plan check, and was committed with the spare database before
+revision B's RTL change was written. It is not changed for revision B.
+
+Spare groups
+------------
+
+Spares stand in groups. Each group is built from the approved list at x1 or
+above, in the RVT flavour, and holds the cells given below. The hold delay
+cell is the SRAM flavour of ``BUFx2``, which hold repair also uses, because
+the kit's delay cells are below x1 drive and off the list. About one logic
+cell in six is a scan flop, as in the release 1.2 netlist change (12 of 68).
+
+========== ====================== ====== ======= ======== ==========
+Kind       Cell                   Grid   Dense   Decode   Input tie
+========== ====================== ====== ======= ======== ==========
+flop       ``SDFHx1``             3      6       8        D low
+inv        ``INVx1``              2      3       6        high
+nand2      ``NAND2x1``            1      4       4        high
+nor2       ``NOR2x1``             1      2       2        high
+and2       ``AND2x2``             1      4       12       low
+or2        ``OR2x2``              1      2       12       low
+ao21       ``AO21x1``             1      2       2        low
+ao22       ``AO22x1``             1      2       2        low
+aoi21      ``AOI21x1``            1      1       1        high
+oai21      ``OAI21x1``            1      4       4        high
+xor2       ``XOR2x1``             1      1       1        low
+buf        ``BUFx2``              1      1       1        low
+hold       ``BUFx2`` (SRAM)       1      3       2        low
+tiehi      ``TIEHIx1``            1      1       1        --
+tielo      ``TIELOx1``            1      1       1        --
+Total                             18     37      59
+========== ====================== ====== ======= ======== ==========
+
+Every gate input is tied through its group's own tie cells, so that every
+spare output rests at 0, and outputs are left open. A spare is named
+``spare_<group>_<kind>`` with a number where the group holds more than one
+of the kind (``spare_g1007_flop2``), and is marked dont_touch. A hold mux
+for a scan flop, which has no enable, is a nand2 with an oai21, or a nor2
+with an ao21: D = oai21(en, QN, nand2(en, d)).
+
+Spare flops cannot have a tied clock, because an unclocked register fails
+the constrained and clock checks, and a flop outside every chain fails the
+scan checks. Each spare flop therefore has D tied low, and each group's
+flops go as one run into a scan chain of their clock, between two flops
+that share an ungated leaf clocking no port register, at the place that
+lengthens the chain least. The run takes that leaf and the scan enable of
+the flop before it, so its SI paths see the skew of an existing link. Spare
+flops are on hclk in the groups beside the AHB slave and the control unit's
+hclk registers, and on clk elsewhere. Chains stay at most 285 flops long.
+
+Placement and count
+-------------------
+
+The core is cut into 20 um tiles, 14 by 10. Every tile with at least
+100 um2 of rows (cells and fill) gets a grid group at the centre of its free
+sites, which gives one or two columns down each macro channel and a 20 um
+grid over the lanes, cost unit, sequencer, control and queue corner. That
+is 108 of the 140 tiles. The seven dense groups stand at the centre of the
+registers listed below.
+
+=========== ================================================ ======= ========
+Group       Registers                                        Clock   Content
+=========== ================================================ ======= ========
+queue       result queue                                     clk     dense
+context     context descriptor tag, context tags, ``ctu_end`` clk     dense
+            flag, horizontal issuer's job register
+jobs        tag bits of the cost unit's job store            clk     dense
+minimum     minimum unit's task and result tags              clk     dense
+ahb         AHB slave                                        hclk    decode
+status      status and acknowledge synchronizers             hclk    dense
+crossing    clk registers that STATUS reads                  hclk    dense
+=========== ================================================ ======= ========
+
+The crossing group gives hclk flops where a new synchronizer's first stage
+stands beside its clk source. The set holds 108 x 18 + 6 x 37 + 59 = 2,225
+cells, 368 of them flops, which is 2.2% of the 101,917 logic cells of the
+release 1.2 netlist. Spares are placed on free sites after the fill under
+them is removed, with every start cell locked, and the gaps are filled
+again.
+
+The plan check (``make spare-plan``) assigns two cases cell by cell to
+unused spares within 20 um (Manhattan, centre of the spare to the cell),
+a wide gate counted as the two-input spares that it breaks into:
+release 1.2's netlist change as built (68 cells, 97 spares), and revision
+B's estimate in ``tests/cases/spare_plan_revision_b.txt`` (47 spares). A
+first set with four dense groups and 16 two-input gates in the AHB group
+left 32 of release 1.2's spares and 2 of revision B's without a spare in
+reach. The set above assigns both in full.
+
+Port timing
+-----------
+
+Release 1.2 moved some clock-to-output arcs. The spare stage takes them
+back at their cause, which a timing session splits into the launching
+register's clock arrival and the data delay after it.
+
+==================== ======================================================
+Arc                  Cause and change
+==================== ======================================================
+``ahb_hrdata``       Five release 1.2 hclk flops hung on the response
+                     registers' leaf. All seven release 1.2 hclk flops move
+                     to the nearest hclk leaf that launches no output.
+``res_*``,           The barrier's engine reset term loaded the reset
+``org_ready``,       synchronizer's QN and ``~scan_mode``. Both its inputs
+``ref_ready``        move to the nearest reset distribution net that carries
+                     rst and reaches no output port.
+``desc_ready``       The held term's inverter read ``desc_hold``'s QN 25 um
+                     away. It reads the hold buffer that already stands on
+                     that net.
+==================== ======================================================
+
+The descriptor input path counts from the mean clock arrival of the clk
+registers, which the spare flops raise. The grid group nearest the
+descriptor skid registers hangs its flops on their leaf, so that the capture
+clock follows the mean.
+
 Size and sign-off
 =================
 
