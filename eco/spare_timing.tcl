@@ -1,0 +1,107 @@
+# =============================================================================
+# spare_timing.tcl   Port arcs and descriptor path, one corner a session
+# =============================================================================
+
+source [file join [file dirname [info script]] .. flow views.tcl]
+
+set platform_dir $::env(PLATFORM_DIR)
+set corner       $::env(TIMING_CORNER)
+set report_file  $::env(TIMING_REPORT)
+set_thread_count $::env(NUM_CORES)
+
+set corner_tags {ss SS tt TT ff FF}
+if {![dict exists $corner_tags $corner]} {
+    error "spare_timing: TIMING_CORNER is $corner, not one of [dict keys $corner_tags]"
+}
+foreach file [corner_liberty_files $platform_dir [dict get $corner_tags $corner] $::env(TIMING_SEQ_DIR)] {
+    read_liberty $file
+}
+
+read_layout_def $platform_dir $::env(TIMING_DEF)
+read_spef $::env(TIMING_SPEF)
+
+set ::clock_tree_built 1
+foreach sdc $::env(TIMING_SDC) {
+    read_sdc $sdc
+}
+
+proc ps {value} {
+    format %.2f $value
+}
+
+# Clock arrival at a register, read as the start of its latest path
+proc clock_arrival {pin} {
+    set path [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+    if {[llength $path] == 0} {
+        error "spare_timing: no path from [get_full_name $pin]"
+    }
+    get_property [lindex [get_property $path points] 0] arrival
+}
+
+set channel [open $report_file w]
+
+# -----------------------------------------------------------------------------
+# Slack and mean clock arrival
+# -----------------------------------------------------------------------------
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach delay {max min} {
+        set path [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1]
+        if {[llength $path] == 0} {
+            error "spare_timing: no $delay path of $name"
+        }
+        puts $channel [format "slack\t%s\t%s\t%s" $name $delay [ps [get_property $path slack]]]
+    }
+    if {$name in {clk hclk}} {
+        puts $channel [format "mean\t%s\t-\t%s" $name [ps [mean_clock_arrival $name]]]
+    }
+}
+
+# Worst hold endpoints of each clock
+foreach clock {clk hclk} {
+    foreach path [find_timing_paths -path_group $clock -path_delay min -group_path_count 8 -endpoint_path_count 1] {
+        puts $channel [format "hold\t%s\t%s\t%s" [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]] [ps [get_property $path slack]]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Descriptor input path
+# -----------------------------------------------------------------------------
+
+set path [find_timing_paths -from [get_ports desc_*] -path_delay max -group_path_count 1]
+if {[llength $path] == 0} {
+    error "spare_timing: no path from the descriptor inputs"
+}
+set end_pin [get_property $path endpoint]
+set end_inst [get_property [get_cells -of_objects $end_pin] full_name]
+puts $channel [format "desc\t%s\t%s\t%s" [get_full_name [get_property $path startpoint]] [get_full_name $end_pin] \
+    [ps [get_property $path slack]]]
+puts $channel [format "desc_clock\t%s\t-\t%s" $end_inst [ps [clock_arrival [get_pins $end_inst/CLK]]]]
+set path [find_timing_paths -from [get_ports desc_*] -path_delay min -group_path_count 1]
+puts $channel [format "desc_hold\t%s\t%s\t%s" [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [ps [get_property $path slack]]]
+
+# -----------------------------------------------------------------------------
+# Output arcs
+# -----------------------------------------------------------------------------
+
+# Worst path to each output, split into the launching register's clock
+# arrival and the data delay from its clock pin
+foreach port [get_ports -quiet {desc_* res_* ref_* org_* ahb_*}] {
+    if {[get_property $port direction] ne "output"} {
+        continue
+    }
+    set path [find_timing_paths -to $port -path_delay max -group_path_count 1]
+    if {[llength $path] == 0} {
+        continue
+    }
+    set start [get_property $path startpoint]
+    set points [get_property $path points]
+    set latency [get_property [lindex $points 0] arrival]
+    set arrival [get_property [lindex $points end] arrival]
+    puts $channel [format "output\t%s\t%s\t%s\t%s\t%s" [get_full_name $port] [get_full_name $start] \
+        [ps $latency] [ps [expr {$arrival - $latency}]] [ps $arrival]]
+}
+close $channel
