@@ -23,3 +23,5 @@ include tools/eco.mk
 include tools/eco_bench.mk
 include tools/eco_layout.mk
 include tools/eco_views.mk
+include tools/spare.mk
+include tools/spare_plan.mk
