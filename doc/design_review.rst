@@ -15,7 +15,10 @@ of the requirements gave R26, and one of the routed design R27. The clock
 gating of release 1.1 was reviewed the same way, by a reader who had no part
 in it, and gave R28 to R32. The frame barrier of release 1.2 was reviewed
 against the requirements, the plan and the release 1.1 RTL and interface
-before its RTL was written, and gave R33 to R37. Each row gives the failing case, its
+before its RTL was written, and gave R33 to R37. The spare cells and the
+metal-only revision of release 1.3 were reviewed the same way against the
+requirements, the plan, the release 1.2 RTL, ECO scripts and run records,
+and gave R38 to R41. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument.
 
@@ -306,3 +309,54 @@ The table below lists every finding.
      - Bit 2 reads 0 while bit 1 reads 1.
      - ``barrier_reset`` part (``rst_n`` asserted and released at swept
        phases with STATUS read every hclk cycle)
+   * - R38
+     - Spare flops with their clocks tied low are unclocked registers with
+       unconstrained D pins, which fail sign-off's constrained check, the
+       clock report's clocked sinks and the scan checks, on the spare
+       database and on revision B, which leaves most spares unused.
+     - serious
+     - Every spare flop has D tied low and goes, with its group's other
+       flops, into a chain of its clock between two flops that share an
+       ungated leaf, which it also takes. Chains stay at most 285 long.
+     - Spare trial with one group (sign-off structure, crossings, equiv,
+       frozen, rtl, constrained, clocks), the whole spare run, the clock and
+       scan checks and the shift simulation on the spare database
+   * - R39
+     - Revision B's clock joins would use up the descriptor input path's
+       margin, which release 1.2's five clock joins took from +1.7 to
+       +0.63 ps at SS through the mean clock arrival that its budget counts
+       from, and a metal-only change cannot resize anything to win it back.
+     - serious
+     - The spare flops are clocked in the spare stage, so revision B changes
+       no clock net. The grid group nearest the descriptor skid registers
+       hangs its flops on their leaf, so that their capture clock follows
+       the mean that the spare flops raise.
+     - Setup at SS on the spare and revision B layouts, with the descriptor
+       path and its capture clock before and after (``make spare-paths``)
+   * - R40
+     - A buffer beside each source flop does not take back the port timing
+       that release 1.2 lost: ``ahb_hrdata`` moved on the clock side, where
+       five new hclk flops joined the response flops' leaf, and ``res_valid``
+       through a NAND2 beside the reset synchronizer that also loads
+       ``~scan_mode``.
+     - serious
+     - Each arc is split into clock arrival and data delay. The release 1.2
+       hclk flops move to a leaf that launches no output, the barrier's
+       reset term reads a reset distribution net that reaches no output, and
+       the held term reads ``desc_hold`` through the hold buffer on its QN.
+     - ``make spare-paths``: every clk output within 5 ps of release 1.1 at
+       SS, ``ahb_hrdata`` with the rest given by cause
+   * - R41
+     - The revision is larger than planned (the tag is held in eleven
+       places, each scan flop needs a two-spare hold mux, the job store a
+       four-way select), mostly in the cost unit and at the queue corner
+       where the grid gives about four groups, and release 1.2's change uses
+       wide gates that no single spare supplies, so a count alone cannot
+       show that a change fits.
+     - serious
+     - Dense groups at the queue corner, the context registers, the job
+       store, the minimum unit, the AHB slave and the control unit's
+       synchronizers and crossing registers. The plan check assigns both
+       cases cell by cell, wide gates broken into two-input spares.
+     - ``make spare-plan`` (both cases assigned in full, farthest distance),
+       ``make spare-plan-bad`` (a spare set without flops fails)

@@ -1010,8 +1010,9 @@ foreach inst $spare_cells {
 
 set channel [open $eco_dir/spare_summary.rpt w]
 puts $channel [format "%-44s %8s" item value]
-puts $channel [format "%-44s %8d" "grid groups" $grid_count]
-puts $channel [format "%-44s %8d" "dense groups" [expr {[dict size $group_info] - $grid_count}]]
+set grid_built [llength [lsearch -all -regexp [dict keys $group_info] {^g\d{4}$}]]
+puts $channel [format "%-44s %8d" "grid groups" $grid_built]
+puts $channel [format "%-44s %8d" "dense groups" [expr {[dict size $group_info] - $grid_built}]]
 puts $channel [format "%-44s %8d" "spare cells added" [llength $spare_cells]]
 puts $channel [format "%-44s %8d" "spare flops added" [dict size $spare_flops]]
 puts $channel [format "%-44s %8d" "port timing cells added" [llength $port_cells]]

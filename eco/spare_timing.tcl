@@ -29,13 +29,9 @@ proc ps {value} {
     format %.2f $value
 }
 
-# Clock arrival at a register, read as the start of its latest path
+# Clock arrival at a register's rising-edge clock pin
 proc clock_arrival {pin} {
-    set path [find_timing_paths -from $pin -path_delay max -group_path_count 1]
-    if {[llength $path] == 0} {
-        error "spare_timing: no path from [get_full_name $pin]"
-    }
-    get_property [lindex [get_property $path points] 0] arrival
+    get_property $pin arrival_max_rise
 }
 
 set channel [open $report_file w]
@@ -88,7 +84,7 @@ puts $channel [format "desc_hold\t%s\t%s\t%s" [get_full_name [get_property $path
 # -----------------------------------------------------------------------------
 
 # Worst path to each output, split into the launching register's clock
-# arrival and the data delay from its clock pin
+# arrival, its clock to QN and the data delay after QN
 foreach port [get_ports -quiet {desc_* res_* ref_* org_* ahb_*}] {
     if {[get_property $port direction] ne "output"} {
         continue
@@ -99,9 +95,13 @@ foreach port [get_ports -quiet {desc_* res_* ref_* org_* ahb_*}] {
     }
     set start [get_property $path startpoint]
     set points [get_property $path points]
-    set latency [get_property [lindex $points 0] arrival]
+    set launch [get_property [lindex $points 0] arrival]
     set arrival [get_property [lindex $points end] arrival]
-    puts $channel [format "output\t%s\t%s\t%s\t%s\t%s" [get_full_name $port] [get_full_name $start] \
-        [ps $latency] [ps [expr {$arrival - $latency}]] [ps $arrival]]
+    set clock 0.0
+    if {![get_property $start is_port]} {
+        set clock [clock_arrival [get_pins [get_property [get_cells -of_objects $start] full_name]/CLK]]
+    }
+    puts $channel [format "output\t%s\t%s\t%s\t%s\t%s\t%s" [get_full_name $port] [get_full_name $start] \
+        [ps $clock] [ps $launch] [ps [expr {$arrival - $launch}]] [ps $arrival]]
 }
 close $channel

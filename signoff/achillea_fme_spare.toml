@@ -37,12 +37,14 @@ sdc  = ["constraints/achillea_fme_shift.sdc", "eco/achillea_fme_eco.sdc"]
 # -----------------------------------------------------------------------------
 
 # Fill and decap cells taken out where the spares are placed count neither
-# as removed nor as moved
+# as removed nor as moved. Logic is not kept: its comparison takes in the
+# scan inputs, so the flop after each run of spare flops differs from the
+# start (a trial with one group failed on u_seq.u_context.ctu_buffer after
+# spare_g1007_flop3 with the spares excepted). The equiv and rtl checks
+# compare the function.
 [frozen]
-start  = "$build/eco/layout/barrier.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
-except = ["spare*"]
-reason = "the spares are new cells with tied inputs and open outputs, and their flops are new registers with D tied low, which no function reads"
+start = "$build/eco/layout/barrier.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Own targets from the spare plan: 2,225 spares and no start cell moved or
 # removed; nets rerouted are the stage's 900 or so touched nets and up to
