@@ -3,7 +3,7 @@
 # =============================================================================
 
 proc usage {} {
-    puts stderr "usage: tclsh bench_compare.tcl ?-known FILE? ?-part TEST? RUN REFERENCE_LOG LOG"
+    puts stderr "usage: tclsh bench_compare.tcl ?-known FILE? ?-part TEST? ?-excuse PATTERN ...? RUN REFERENCE_LOG LOG"
     exit 1
 }
 
@@ -19,10 +19,12 @@ proc fail {message} {
 
 set known_file ""
 set part ""
+set excuses {}
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {
         -known  { set known_file [lindex $argv 1] }
         -part   { set part [lindex $argv 1] }
+        -excuse { lappend excuses [lindex $argv 1] }
         default { usage }
     }
     set argv [lrange $argv 2 end]
@@ -174,6 +176,45 @@ if {$part ne ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Excused failures
+# -----------------------------------------------------------------------------
+
+# Failure lines of the new log that match an excuse pattern are left out, and
+# the verdicts of both logs with them, so that the new log may fail on those
+# checks alone. A run that stopped early still differs.
+set excused 0
+if {[llength $excuses] > 0} {
+    set kept {}
+    foreach entry $new_lines {
+        lassign $entry kind text
+        if {$kind in {verdict part_verdict}} {
+            continue
+        }
+        if {$kind eq "failure"} {
+            set match 0
+            foreach pattern $excuses {
+                if {[string match $pattern $text]} {
+                    set match 1
+                }
+            }
+            if {$match} {
+                incr excused
+                continue
+            }
+        }
+        lappend kept $entry
+    }
+    set new_lines $kept
+    set kept {}
+    foreach entry $reference_lines {
+        if {[lindex $entry 0] ni {verdict part_verdict}} {
+            lappend kept $entry
+        }
+    }
+    set reference_lines $kept
+}
+
+# -----------------------------------------------------------------------------
 # Known differences of this run
 # -----------------------------------------------------------------------------
 
@@ -234,4 +275,8 @@ for {set index 0} {$index < $count} {incr index} {
 if {[llength $known] > 0} {
     fail "the known difference ([join $known {, }]) is no longer seen: take it off $known_file"
 }
-puts "bench_compare: $label: [llength $new_lines] result lines equal"
+if {[llength $excuses] > 0} {
+    puts "bench_compare: $label: [llength $new_lines] result lines equal, $excused failures excused"
+} else {
+    puts "bench_compare: $label: [llength $new_lines] result lines equal"
+}
