@@ -17,9 +17,9 @@ ECO_GDS           ?= $(ECO_LAYOUT_DIR)/barrier.gds
 # Patched source copy
 # -----------------------------------------------------------------------------
 
-# RTL patches first, then the others in name order
-ECO_PATCH_FILES   := $(sort $(wildcard eco/*.patch))
-ECO_PATCHES       := $(filter %_rtl.patch,$(ECO_PATCH_FILES)) $(filter-out %_rtl.patch,$(ECO_PATCH_FILES))
+# Release 1.2's RTL patch, then its bench patch. Revision B's patches make a
+# copy of their own (tools/metal.mk).
+ECO_PATCHES       := eco/barrier_rtl.patch eco/barrier_bench.patch
 
 ECO_SRC_FOLDERS   := rtl tb model constraints tests/cases
 ECO_SRC_INPUTS     = design.json $(sort $(shell find $(ECO_SRC_FOLDERS) -type f)) \

@@ -81,3 +81,132 @@ spare-trial: $(SPARE_TRIAL_DIR)/spare.gds eco-synth eco-src
 		--out $(BUILD)/signoff/spare_trial
 
 .PHONY: spare-trial
+
+# -----------------------------------------------------------------------------
+# Extraction, routed timing and layout checks of the spare database
+# -----------------------------------------------------------------------------
+
+SPARE_ROUTED := $(BUILD)/spare/routed
+SPARE_DEF    := $(SPARE_DIR)/spare.def
+SPARE_SPEF   := $(SPARE_ROUTED)/spare_rcx.spef
+
+$(SPARE_SPEF): $(SPARE_DEF) flow/extract.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "spare: extraction"
+	@PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(SPARE_DEF) EXTRACT_SPEF=$@.new \
+		openroad -no_splash -threads 1 -exit flow/extract.tcl > $(SPARE_ROUTED)/extract.log 2>&1 \
+		|| { tail -n 20 $(SPARE_ROUTED)/extract.log; rm -f $@.new; exit 1; }
+	@sed -i 's/^\*DATE .*/*DATE ""/' $@.new
+	@mv $@.new $@
+
+# Each mode at each corner in a session of its own, as for release 1.2
+SPARE_TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(SPARE_ROUTED)/timing_$(mode)_$(corner).rpt))
+spare_timing_inputs  := eco/eco_timing.tcl flow/views.tcl $(ECO_SDC) $(SPARE_DEF) $(SPARE_SPEF) $(SEQ_FILES)
+
+define spare_timing_session
+$(SPARE_ROUTED)/timing_$(1)_$(2).rpt: $(spare_timing_inputs) constraints/achillea_fme_$(1).sdc
+	@mkdir -p $(SPARE_ROUTED)
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TIMING_THREADS) TIMING_DIR=$(SPARE_ROUTED) \
+		TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_DEF=$(SPARE_DEF) TIMING_SPEF=$(SPARE_SPEF) \
+		TIMING_SEQ_DIR=$(SEQ_COPY) TIMING_SDC="constraints/achillea_fme_$(1).sdc $(ECO_SDC)" \
+		openroad -no_splash -threads $(TIMING_THREADS) -exit eco/eco_timing.tcl > $(SPARE_ROUTED)/timing_$(1)_$(2).log 2>&1 \
+		|| { rm -f $$@; tail -n 40 $(SPARE_ROUTED)/timing_$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "spare: no timing table for $(1) at $(2)"; exit 1; }
+	@if grep -E 'STA-(0363|0471|0527)' $(SPARE_ROUTED)/timing_$(1)_$(2).log; then \
+		rm -f $$@; echo "spare: a constraint of $(1) matches nothing at $(2)"; exit 1; fi
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call spare_timing_session,$(mode),$(corner)))))
+
+$(SPARE_ROUTED)/final_timing.rpt: $(spare_timing_inputs) constraints/achillea_fme_func.sdc constraints/achillea_fme_shift.sdc
+	@$(MAKE) --no-print-directory -j $(ECO_TIMING_JOBS) $(SPARE_TIMING_REPORTS)
+	@{ echo "Spare database routed timing, sign-off extraction, one corner a session"; echo; \
+		printf '%-10s %-6s %-9s %10s %12s %10s\n' clock mode check "WNS (ps)" "TNS (ps)" failing; \
+		cat $(SPARE_TIMING_REPORTS); } > $@
+	@cat $@
+
+$(SPARE_ROUTED)/final_summary.rpt: $(SPARE_DEF) eco/eco_summary.tcl flow/settings.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) SUMMARY_DIR=$(SPARE_ROUTED) SUMMARY_DEF=$(SPARE_DEF) \
+		$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(SPARE_ROUTED)/summary.log eco/eco_summary.tcl \
+		> /dev/null 2> $(SPARE_ROUTED)/summary.err \
+		|| { rm -f $@; tail -n 40 $(SPARE_ROUTED)/summary.log; cat $(SPARE_ROUTED)/summary.err; exit 1; }
+	@cat $@
+
+spare-timing: $(SPARE_ROUTED)/final_timing.rpt
+
+spare-check-layout: $(SPARE_ROUTED)/final_summary.rpt $(SPARE_ROUTED)/final_timing.rpt
+	tclsh scripts/check_layout.tcl $(SPARE_ROUTED) signoff/pending
+
+spare-audit: $(SPARE_DEF) $(APPROVED_CELLS)
+	tclsh scripts/audit_cells.tcl $(BUILD)/cells $(SPARE_DEF)
+
+spare-check-clock: $(SPARE_DEF)
+	$(CLOCK_CHECK) $(SPARE_DEF)
+
+# -----------------------------------------------------------------------------
+# Netlist checks
+# -----------------------------------------------------------------------------
+
+# Register by register with release 1.2's patched synthesis, scan held off
+spare-equiv: $(SPARE_DIR)/spare.v $(ECO_SYNTH_NETLIST)
+	@$(call eco_equiv_job,$(ECO_EQUIV_ROOT)/spare,$(SPARE_DIR)/spare.v) \
+		|| { echo "spare-equiv: could not prepare the job"; exit 1; }
+	@$(call equiv_run,$(ECO_EQUIV_ROOT)/spare)
+	@test "$$(cat $(ECO_EQUIV_ROOT)/spare/status)" = 0 \
+		|| { tail -n 5 $(ECO_EQUIV_ROOT)/spare/run.log; echo "spare-equiv: FAIL"; exit 1; }
+	@echo "spare-equiv: PASS"
+
+# Shift through every chain, spare flops included
+spare-scan-shift: $(SPARE_DIR)/spare.v $(SPARE_DIR)/scan_chains.rpt
+	@$(call netsim_run,$(NETSIM_DIR)/spare_shift,$(SPARE_DIR)/spare.v,scan_shift_tb,+chains=$(abspath $(SPARE_DIR)/scan_chains.rpt)) \
+		|| { echo "spare-scan-shift: FAIL, see $(NETSIM_DIR)/spare_shift/sim.log"; exit 1; }
+
+spare-reset-x: $(SPARE_DIR)/spare.v
+	@$(call netsim_run,$(NETSIM_DIR)/spare_reset,$(SPARE_DIR)/spare.v,reset_x_tb,) \
+		|| { echo "spare-reset-x: FAIL, see $(NETSIM_DIR)/spare_reset/sim.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Port arcs and the descriptor path against releases 1.1 and 1.2
+# -----------------------------------------------------------------------------
+
+SPARE_PATHS := $(BUILD)/spare/paths
+spare_arc_def  = $(if $(filter r11,$(1)),$(LAYOUT)/final.def,$(if $(filter r12,$(1)),$(ECO_DEF),$(SPARE_DEF)))
+spare_arc_spef = $(if $(filter r11,$(1)),$(LAYOUT)/final_rcx.spef,$(if $(filter r12,$(1)),$(ECO_SPEF),$(SPARE_SPEF)))
+
+define spare_arc_session
+$(SPARE_PATHS)/$(1)_$(2).tsv: eco/spare_timing.tcl flow/views.tcl $(call spare_arc_def,$(1)) $(call spare_arc_spef,$(1)) \
+		constraints/achillea_fme_func.sdc $(ECO_SDC) $(SEQ_FILES)
+	@mkdir -p $(SPARE_PATHS)
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TIMING_THREADS) TIMING_CORNER=$(2) TIMING_SEQ_DIR=$(SEQ_COPY) \
+		TIMING_DEF=$(call spare_arc_def,$(1)) TIMING_SPEF=$(call spare_arc_spef,$(1)) \
+		TIMING_SDC="constraints/achillea_fme_func.sdc $(ECO_SDC)" TIMING_REPORT=$$@.new \
+		openroad -no_splash -threads $(TIMING_THREADS) -exit eco/spare_timing.tcl > $(SPARE_PATHS)/$(1)_$(2).log 2>&1 \
+		|| { rm -f $$@.new; tail -n 20 $(SPARE_PATHS)/$(1)_$(2).log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+SPARE_ARC_SESSIONS := r11_ss r12_ss spare_ss r11_ff spare_ff
+$(foreach session,$(SPARE_ARC_SESSIONS),$(eval $(call spare_arc_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+spare-paths: scripts/port_arcs.tcl
+	@$(MAKE) --no-print-directory -j 3 $(foreach session,$(SPARE_ARC_SESSIONS),$(SPARE_PATHS)/$(session).tsv)
+	@for pair in r11_ss:spare_ss r12_ss:spare_ss r11_ff:spare_ff; do \
+		base=$${pair%:*}; new=$${pair#*:}; \
+		echo "spare-paths: $$base against $$new"; \
+		tclsh scripts/port_arcs.tcl $(SPARE_PATHS)/$$base.tsv $(SPARE_PATHS)/$$new.tsv > $(SPARE_PATHS)/$${base}_$${new}.rpt || exit 1; \
+	done
+	@cat $(SPARE_PATHS)/r11_ss_spare_ss.rpt
+
+# The comparison must fail on a table that lost one output's arc
+spare-paths-bad: $(SPARE_PATHS)/spare_ss.tsv $(SPARE_PATHS)/r11_ss.tsv
+	@mkdir -p $(SPARE_PATHS)/bad
+	@grep -v '^output	res_valid	' $(SPARE_PATHS)/spare_ss.tsv > $(SPARE_PATHS)/bad/arc_dropped.tsv
+	@if tclsh scripts/port_arcs.tcl $(SPARE_PATHS)/r11_ss.tsv $(SPARE_PATHS)/bad/arc_dropped.tsv > $(SPARE_PATHS)/bad/compare.log; then \
+		echo "spare-paths-bad: the dropped arc passed"; exit 1; fi
+	@grep -q '^port_arcs: res_valid has an arc in the base table only$$' $(SPARE_PATHS)/bad/compare.log \
+		|| { cat $(SPARE_PATHS)/bad/compare.log; echo "spare-paths-bad: wrong failure"; exit 1; }
+	@echo "spare-paths-bad: the dropped arc fails as it must"
+
+.PHONY: spare-timing spare-check-layout spare-audit spare-check-clock spare-equiv spare-scan-shift spare-reset-x spare-paths spare-paths-bad

@@ -25,3 +25,5 @@ include tools/eco_layout.mk
 include tools/eco_views.mk
 include tools/spare.mk
 include tools/spare_plan.mk
+include tools/revb_bench.mk
+include tools/metal.mk
