@@ -817,10 +817,20 @@ the constrained and clock checks, and a flop outside every chain fails the
 scan checks. Each spare flop therefore has D tied low, and each group's
 flops go as one run into a scan chain of their clock, between two flops
 that share an ungated leaf clocking no port register, at the place that
-lengthens the chain least. The run takes that leaf and the scan enable of
-the flop before it, so its SI paths see the skew of an existing link. Spare
-flops are on hclk in the groups beside the AHB slave and the control unit's
-hclk registers, and on clk elsewhere. Chains stay at most 285 flops long.
+lengthens the chain least. The run takes that leaf, so its SI paths see the
+skew of an existing link. A clk leaf takes one run. Where no such place
+adds less than 20 um of chain, a leaf that captures an input may serve,
+and then the gated leaf of the chain neighbours. Above the window macros
+the nearest ungated register stands 30 to 67 um from the groups, and runs
+taken that far broke the 60 ps clock slew limit at TT, so six grid groups
+there hang on their lane's gated leaf and can serve only logic under that
+clock gate. Each group's flops take the scan enable through a BUFx2 of
+their own, fed from the enable net of the nearest start flop, because
+joined straight to their neighbour's enable net they pushed 139 enable pins
+over the slew limit. Spare flops are on hclk in the groups beside the AHB
+slave and the control unit's hclk registers, and in grid groups whose
+nearest joinable register is on hclk, and on clk elsewhere. Chains stay at
+most 285 flops long.
 
 Placement and count
 -------------------
@@ -848,9 +858,16 @@ crossing    clk registers that STATUS reads                  hclk    dense
 The crossing group gives hclk flops where a new synchronizer's first stage
 stands beside its clk source. The set holds 108 x 18 + 6 x 37 + 59 = 2,225
 cells, 368 of them flops, which is 2.2% of the 101,917 logic cells of the
-release 1.2 netlist. Spares are placed on free sites after the fill under
-them is removed, with every start cell locked, and the gaps are filled
-again.
+release 1.2 netlist, and 115 scan enable buffers come with it. Spares are
+placed on free sites after the fill under them is removed, with every start
+cell locked, and the gaps are filled again.
+
+The stage's own goals follow from this count: 2,340 cells added, none
+moved or removed, and at most 1,500 nets rerouted. The nets are the 713 new
+ones (two tie nets and one enable net a group, one QN a flop), about 480
+whose pins change (chain links before and after each run, enable sources,
+clock leaves, the port timing pins), about 100 AHB response wires laid again
+and up to 200 neighbours that the router changes.
 
 The plan check (``make spare-plan``) assigns two cases cell by cell to
 unused spares within 20 um (Manhattan, centre of the spare to the cell),

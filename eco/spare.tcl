@@ -235,8 +235,8 @@ proc quiet_leaf {net domain} {
     expr {$domain eq "hclk" || ![dict exists $::input_leaves [$net getName]]}
 }
 
-# Leaf of the sink nearest a point among the given sinks
-proc nearest_leaf {point sinks} {
+# Net of the sink nearest a point among the given sinks, as {centre net}
+proc nearest_net {point sinks} {
     set best ""
     set best_distance inf
     foreach sink $sinks {
@@ -279,7 +279,7 @@ foreach name $barrier_hclk_flops {
     if {![dict exists $output_leaves [$old getName]]} {
         continue
     }
-    set leaf [nearest_leaf [center $inst] $quiet_hclk]
+    set leaf [nearest_net [center $inst] $quiet_hclk]
     attach [$inst findITerm CLK] $leaf
     lappend port_changes [list [plain $name] CLK [$old getName] [$leaf getName]]
 }
@@ -570,12 +570,16 @@ if {[info exists ::env(SPARE_TRIAL_GROUP)]} {
     set rebalance_registers {}
 }
 
-# Clock of a grid group: that of the nearest register on an ungated leaf
+# Clock of a grid group: that of the nearest register on a leaf that the
+# group's flops may join
 proc group_domain {anchor} {
     set best ""
     set best_distance inf
     dict for {domain sinks} $::leaf_sinks {
         foreach sink $sinks {
+            if {![quiet_leaf [lindex $sink 1] $domain]} {
+                continue
+            }
             set gap [distance $anchor [lindex $sink 0]]
             if {$gap < $best_distance} {
                 set best_distance $gap
@@ -640,8 +644,31 @@ foreach {name count} $rebalance_registers {
     }
 }
 
+# Each group's flops take the scan enable through a buffer of their own,
+# fed from the enable net of the nearest start flop. Joined straight to the
+# enable net of their chain neighbour, they pushed 139 enable pins over the
+# slew limit at SS (0.49 ns against 0.32).
+set enable_sources {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {[[$inst getMaster] isSequential] && $pin ne "NULL" && [signal_net [$pin getNet]]} {
+        lappend enable_sources [list [center $inst] [$pin getNet]]
+    }
+}
+set enable_buffers {}
+dict for {group info} $group_info {
+    set source [nearest_net [dict get $info anchor] $enable_sources]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_enable_$group]
+    set net [odb::dbNet_create $block scan_enable_${group}_out]
+    attach [$buffer findITerm A] $source
+    attach [$buffer findITerm Y] $net
+    dict set group_info $group enable $net
+    lappend enable_buffers $buffer
+    lappend port_cells [list $buffer [dict get $info anchor]]
+}
+
 # Flops first, because they need the widest runs, then the rest of each
-# group, and the port cells beside their flops
+# group, and the port and enable cells beside their flops
 foreach pass {flop other} {
     dict for {group info} $group_info {
         foreach member [dict get $info members] {
@@ -654,7 +681,10 @@ foreach pass {flop other} {
 }
 foreach entry $port_cells {
     lassign $entry inst anchor
-    place_at $inst [center $anchor]
+    if {[llength $anchor] != 2} {
+        set anchor [center $anchor]
+    }
+    place_at $inst $anchor
 }
 puts "spare: [llength $removed_fill] fill cells removed under the new cells"
 
@@ -764,6 +794,8 @@ close $channel
 
 set chains {}
 set quiet_names {}
+set open_names  {}
+set gated_names {}
 foreach line $chain_lines {
     if {[string match #* $line] || [string trim $line] eq ""} {
         continue
@@ -793,6 +825,12 @@ foreach line $chain_lines {
         if {[quiet_leaf $net $clock]} {
             dict set quiet_names [$net getName] 1
         }
+        if {[leaf_domain $net] eq $clock && ![dict exists $output_leaves [$net getName]]} {
+            dict set open_names [$net getName] 1
+        }
+        if {$clock eq "clk" && [regexp {^clknet_leaf_\d+__\d+_$} [$net getName]]} {
+            dict set gated_names [$net getName] 1
+        }
         $net getName
     }]
     dict set chains $number [dict create clock $clock members $members start $length \
@@ -801,11 +839,18 @@ foreach line $chain_lines {
 
 # Each group's flops go as one run between two neighbours of a chain of
 # their clock that share a leaf clocking no port register, at the place
-# that lengthens the chain least. The run takes that leaf and the SE net of
-# the flop before it. A spare flop on another leaf than its neighbours
-# missed hold on its SI by up to 30 ps at SS. Chains stay at most 285 long,
-# under the 300 of the specification.
+# that lengthens the chain least. The run takes that leaf, and its group's
+# scan enable. A spare flop on another leaf than its neighbours
+# missed hold on its SI by up to 30 ps at SS. Where no such place adds less
+# than 20 um of chain, a leaf that captures an input may serve too, and then
+# a gated leaf, because runs that went up to 250 um for an ungated leaf
+# broke the 60 ps clock slew limit at TT. Above the window macros the
+# nearest ungated register stands 30 to 67 um away from the groups. A clk leaf takes one group's run, since six runs on one leaf
+# broke it too. The five hclk leaves take several. Chains stay at most 285 long, under the 300 of the
+# specification.
 set chain_limit 285
+set link_reach  [expr {20 * $dbu}]
+set leaves_taken {}
 set scan_joins  {}
 set clock_joins {}
 dict for {group info} $group_info {
@@ -820,26 +865,34 @@ dict for {group info} $group_info {
     set last  [center [lindex $run end]]
     set best ""
     set best_cost inf
-    dict for {number chain} $chains {
-        set centers [dict get $chain centers]
-        set leaves  [dict get $chain leaves]
-        if {[dict get $chain clock] ne $domain || [llength $centers] + [llength $run] > $chain_limit} {
-            continue
+    foreach allowed [list quiet_names open_names gated_names] {
+        if {$best_cost <= $link_reach} {
+            break
         }
-        for {set index 0} {$index < [llength $centers] - 1} {incr index} {
-            set leaf [lindex $leaves $index]
-            if {$leaf ne [lindex $leaves $index+1]} {
+        dict for {number chain} $chains {
+            set centers [dict get $chain centers]
+            set leaves  [dict get $chain leaves]
+            if {[dict get $chain clock] ne $domain || [llength $centers] + [llength $run] > $chain_limit} {
                 continue
             }
-            if {[dict exists $info leaf] ? $leaf ne [dict get $info leaf] : ![dict exists $quiet_names $leaf]} {
-                continue
-            }
-            set before [lindex $centers $index]
-            set after  [lindex $centers $index+1]
-            set cost [expr {[distance $before $first] + [distance $last $after] - [distance $before $after]}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $number $index]
+            for {set index 0} {$index < [llength $centers] - 1} {incr index} {
+                set leaf [lindex $leaves $index]
+                if {$leaf ne [lindex $leaves $index+1]} {
+                    continue
+                }
+                if {[dict exists $info leaf] ? $leaf ne [dict get $info leaf] : ![dict exists [set $allowed] $leaf]} {
+                    continue
+                }
+                if {$domain eq "clk" && [dict exists $leaves_taken $leaf] && ![dict exists $info leaf]} {
+                    continue
+                }
+                set before [lindex $centers $index]
+                set after  [lindex $centers $index+1]
+                set cost [expr {[distance $before $first] + [distance $last $after] - [distance $before $after]}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $number $index]
+                }
             }
         }
     }
@@ -851,9 +904,10 @@ dict for {group info} $group_info {
     set members  [dict get $chains $number members]
     set previous [lindex $members $index]
     set next     [lindex $members $index+1]
-    set enable   [pin_net $previous SE]
+    set enable   [dict get $info enable]
     set link_net [pin_net $next SI]
     set leaf     [pin_net $previous CLK]
+    dict set leaves_taken [$leaf getName] $group
     foreach inst $run {
         attach [$inst findITerm CLK] $leaf
         dict set clock_joins [$inst getName] [$leaf getName]
@@ -1015,7 +1069,7 @@ puts $channel [format "%-44s %8d" "grid groups" $grid_built]
 puts $channel [format "%-44s %8d" "dense groups" [expr {[dict size $group_info] - $grid_built}]]
 puts $channel [format "%-44s %8d" "spare cells added" [llength $spare_cells]]
 puts $channel [format "%-44s %8d" "spare flops added" [dict size $spare_flops]]
-puts $channel [format "%-44s %8d" "port timing cells added" [llength $port_cells]]
+puts $channel [format "%-44s %8d" "scan enable buffers added" [llength $enable_buffers]]
 puts $channel [format "%-44s %8d" "cells added" [llength $new_cells]]
 puts $channel [format "%-44s %8d" "pins moved for port timing" [llength $port_changes]]
 puts $channel [format "%-44s %8d" "fill cells removed" [llength $removed_fill]]

@@ -46,9 +46,10 @@ sdc  = ["constraints/achillea_fme_shift.sdc", "eco/achillea_fme_eco.sdc"]
 start = "$build/eco/layout/barrier.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Own targets from the spare plan: 2,225 spares and no start cell moved or
-# removed; nets rerouted are the stage's 900 or so touched nets and up to
-# 200 neighbours that the router changes
+# Own targets from the spare plan: 2,225 spares and 115 scan enable
+# buffers, no start cell moved or removed, and at most 1,500 nets rerouted
+# (713 new, about 480 with changed pins, about 100 AHB response wires laid
+# again, up to 200 neighbours changed by the router)
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -59,11 +60,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 2225
+max    = 2340
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1100
+max    = 1500
 
 # -----------------------------------------------------------------------------
 # Macros and their models
