@@ -905,6 +905,44 @@ registers, which the spare flops raise. The grid group nearest the
 descriptor skid registers hangs its flops on their leaf, so that the capture
 clock follows the mean.
 
+Revision B
+----------
+
+Revision B returns the frame barrier in result bit 47 and reads 1 in CONFIG
+bits 7:4. Its RTL change (``eco/result_barrier_rtl.patch``, after the
+barrier patch) carries descriptor bit 55 beside the tag wherever the tag is
+held on its way to the result. The vertical issuer and the tag delay line
+carry a tile tag of context, stage and candidate, and the cost unit's
+pipeline carries only the job-store entry, so bit 55 needs the eleven
+registers below.
+
+=============================================== ==========================================
+Register                                        Function
+=============================================== ==========================================
+``u_seq.u_context.barrier_waiting``             ``ctu_end`` mark waiting for the next block,
+                                                cleared by the engine reset
+``u_seq.u_context.desc_barrier``                descriptor bit 55, ORed with the waiting mark
+``u_seq.u_context.barrier[0]``, ``[1]``         mark of each context
+``u_seq.u_horizontal.job[58]``                  mark of the horizontal issuer's job
+``u_cost.job_store[0..3][59]``                  mark of each job-store entry
+``u_cost.u_minimum.task_barrier``               mark of the minimum unit's task
+``u_cost.u_minimum.result_barrier``             result bit 47
+=============================================== ==========================================
+
+The mark leads each job record, so every existing register keeps its name.
+On the layout the change uses only spares of the spare database. Each new
+register is a spare flop, which keeps its clock leaf, scan enable and chain
+place, and its load enable is a mux of a nand2 and an oai21 spare. The job
+store's four-way read select, the waiting-mark logic, the CONFIG term on
+``ahb_hrdata[4]`` and three hold cells on the result queue's write data bit
+47 (as many as bit 48 has) take the rest. Two existing pins move: the D of
+``ahb_hrdata[4]`` and the result queue's ``wdata_in[47]``, which left its
+tie cell. The netlist change is written in ``eco/revision_b_netlist.tcl``,
+finds every object by register, port or spare name, and stops where a
+structure it splices into differs. The touched nets are routed with every
+other net held as a special wire, and their wiring is spliced into the
+patched layout, so that no other wire and no fill cell changes.
+
 Size and sign-off
 =================
 
