@@ -27,3 +27,4 @@ include tools/spare.mk
 include tools/spare_plan.mk
 include tools/revb_bench.mk
 include tools/metal.mk
+include tools/revision_b.mk
