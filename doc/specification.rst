@@ -820,11 +820,12 @@ that share an ungated leaf clocking no port register, at the place that
 lengthens the chain least. The run takes that leaf, so its SI paths see the
 skew of an existing link. A clk leaf takes one run. Where no such place
 adds less than 20 um of chain, a leaf that captures an input may serve,
-and then the gated leaf of the chain neighbours. Above the window macros
-the nearest ungated register stands 30 to 67 um from the groups, and runs
-taken that far broke the 60 ps clock slew limit at TT, so six grid groups
-there hang on their lane's gated leaf and can serve only logic under that
-clock gate. Each group's flops take the scan enable through a BUFx2 of
+and then the gated leaf of the chain neighbours. The lanes' registers all
+hang on their lane's clock gate, and above the window macros the nearest
+ungated register stands 30 to 67 um from the groups. Runs taken that far
+broke the 60 ps clock slew limit at TT, so 58 grid groups, in the lanes and
+above the window macros, hang on a gated leaf and can serve only logic under
+that clock gate. Each group's flops take the scan enable through a BUFx2 of
 their own, fed from the enable net of the nearest start flop, because
 joined straight to their neighbour's enable net they pushed 139 enable pins
 over the slew limit. Spare flops are on hclk in the groups beside the AHB
