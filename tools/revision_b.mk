@@ -221,3 +221,46 @@ revision-b-paths: $(SPARE_PATHS)/revb_ss.tsv $(SPARE_PATHS)/r11_ss.tsv $(SPARE_P
 	@cat $(SPARE_PATHS)/r11_ss_revb_ss.rpt
 
 .PHONY: revision-b-check-layout revision-b-audit revision-b-check-clock revision-b-scan-shift revision-b-reset-x revision-b-paths
+
+# Picture of revision B with the used spares marked
+$(REVB_LAYOUT)/revision_b.png: $(REVB_DEF) $(REVB_LAYOUT)/revision_b.def eco/picture.tcl
+	@awk '/^spare_/ {print $$1}' $(REVB_LAYOUT)/revision_b_spares.rpt > $(REVB_LAYOUT)/revision_b_used.txt
+	@rm -f $@ $(REVB_LAYOUT)/revision_b_zoom.png
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(REVB_DEF) PICTURE_CELLS=$(REVB_LAYOUT)/revision_b_used.txt \
+		PICTURE_FILE=$@ PICTURE_ZOOM=$(REVB_LAYOUT)/revision_b_zoom.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads 2 -gui eco/picture.tcl > $(REVB_LAYOUT)/picture.log 2>&1
+	@test -s $@ || { cat $(REVB_LAYOUT)/picture.log; echo "layout: no revision B picture written"; exit 1; }
+	@grep '^picture:' $(REVB_LAYOUT)/picture.log
+
+revision-b-picture: $(REVB_LAYOUT)/revision_b.png
+
+.PHONY: revision-b-picture
+
+# -----------------------------------------------------------------------------
+# Hand-off views of release 1.3, from revision B's layout
+# -----------------------------------------------------------------------------
+
+$(REVB_LAYOUT)/revision_b_held.odb: $(REVB_DEF) eco/held_database.tcl flow/views.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) HELD_DEF=$(REVB_DEF) HELD_ODB=$@ \
+		$(PNR) -threads 2 -no_splash -exit -log $(REVB_LAYOUT)/held_database.log eco/held_database.tcl \
+		> /dev/null 2> $(REVB_LAYOUT)/held_database.err \
+		|| { rm -f $@; tail -n 20 $(REVB_LAYOUT)/held_database.log; exit 1; }
+
+# The release 1.2 view rules, pointed at revision B's files and folders. The
+# abstract is compared with release 1.1's, and so are the models.
+METAL_VIEW_VARIABLES := \
+	ECO_ODB=$(abspath $(REVB_LAYOUT))/revision_b_held.odb \
+	ECO_NETLIST=$(REVB_LAYOUT)/revision_b.v \
+	ECO_GDS=$(REVB_LAYOUT)/revision_b_held.gds \
+	ECO_DEF=$(REVB_DEF) \
+	ECO_SPEF=$(REVB_SPEF) \
+	ECO_HANDOFF=$(BUILD)/metal/handoff \
+	ECO_VIEW_INPUTS=$(BUILD)/metal/view_inputs \
+	ECO_VIEW_CHECK=$(BUILD)/metal/view_check \
+	ECO_TOP_TRIAL=$(BUILD)/metal/top
+
+metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare: \
+		$(REVB_LAYOUT)/revision_b_held.odb $(REVB_SPEF) $(REVB_LAYOUT)/revision_b_held.gds
+	@$(MAKE) --no-print-directory $(METAL_VIEW_VARIABLES) $(subst metal-,eco-,$@)
+
+.PHONY: metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare

@@ -210,3 +210,17 @@ spare-paths-bad: $(SPARE_PATHS)/spare_ss.tsv $(SPARE_PATHS)/r11_ss.tsv
 	@echo "spare-paths-bad: the dropped arc fails as it must"
 
 .PHONY: spare-timing spare-check-layout spare-audit spare-check-clock spare-equiv spare-scan-shift spare-reset-x spare-paths spare-paths-bad
+
+# Picture of the spare database with every spare marked
+$(SPARE_DIR)/spare.png: $(SPARE_DEF) $(SPARE_DIR)/spare_cells.rpt eco/picture.tcl
+	@awk '!/^#/ {print $$1}' $(SPARE_DIR)/spare_cells.rpt > $(SPARE_DIR)/spare_names.txt
+	@rm -f $@ $(SPARE_DIR)/spare_zoom.png
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SPARE_DEF) PICTURE_CELLS=$(SPARE_DIR)/spare_names.txt \
+		PICTURE_FILE=$@ PICTURE_ZOOM=$(SPARE_DIR)/spare_zoom.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads 2 -gui eco/picture.tcl > $(SPARE_DIR)/picture.log 2>&1
+	@test -s $@ || { cat $(SPARE_DIR)/picture.log; echo "layout: no spare picture written"; exit 1; }
+	@grep '^picture:' $(SPARE_DIR)/picture.log
+
+spare-picture: $(SPARE_DIR)/spare.png
+
+.PHONY: spare-picture
