@@ -86,13 +86,37 @@ OWN_CHECKS := bench-checks bench-random bench-bound gds check-floorplan check-cl
 ECO_OWN_CHECKS := eco-bench eco-bench-compare eco-paths eco-check-layout eco-audit eco-crossings eco-check-clock \
 	eco-equiv eco-scan-shift eco-reset-x eco-picture eco-handoff eco-check-views eco-top-trial eco-lef-compare eco-model-compare
 
-# Both configurations, the block (release 1.1's layout) and the ECO, are
-# signed off once every own check has passed, one run after the other: a
-# whole sign-off run of this size takes most of the machine's memory, so two
-# side by side can run out of it. -k runs the second when the first fails.
+# The project's own checks of the spare database: the plan check and its
+# faulty case, the port arcs against release 1.1's and their faulty case, the
+# routed layout, the audit, the clock, equivalence with release 1.2's
+# synthesis, scan shift through every chain and four-state reset of its
+# netlist, and its picture
+SPARE_OWN_CHECKS := spare-plan spare-plan-bad spare-paths spare-paths-bad spare-check-layout spare-audit \
+	spare-check-clock spare-equiv spare-scan-shift spare-reset-x spare-picture
+
+# The project's own checks of revision B: its bench runs, release 1.2's runs
+# compared on its RTL, the faulty cases of both, equivalence with the
+# synthesis of both patches and its faulty case, the held-wire layout, the
+# audit, the clock, scan shift, four-state reset, the touched paths, the
+# picture, and release 1.3's hand-off views read back and compared with
+# release 1.1's
+METAL_OWN_CHECKS := revb-bench revb-bench-compare revb-bench-bad revb-bench-compare-bad revb-bench-rtl12 \
+	revb-bench-rtl12-bad revision-b-equiv revision-b-equiv-bad revision-b-check-layout revision-b-audit \
+	revision-b-check-clock revision-b-scan-shift revision-b-reset-x revision-b-paths revision-b-picture \
+	metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare
+
+ALL_OWN_CHECKS := $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS)
+SIGNOFF_INPUTS := $(ECO_SYNTH_NETLIST) $(ECO_GDS) $(SPARE_DIR)/spare.gds $(METAL_SYNTH_NETLIST) \
+	$(REVB_LAYOUT)/revision_b_held.gds
+
+# The four configurations, the block (release 1.1's layout), the ECO
+# (release 1.2), the spare database and revision B, are signed off once every
+# own check has passed, one run after the other: a whole sign-off run of this
+# size takes most of the machine's memory, so two side by side can run out of
+# it. -k runs the next when one fails.
 signoff: CLOCK_DEF_STAGE = final
-signoff: $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
-	$(MAKE) --no-print-directory -j 1 -k signoff-block signoff-eco
+signoff: $(ALL_OWN_CHECKS) $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory -j 1 -k signoff-block signoff-eco signoff-spare signoff-metal
 
 signoff-block:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
@@ -100,16 +124,30 @@ signoff-block:
 signoff-eco:
 	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco_full
 
+signoff-spare:
+	signoff run $(SPARE_CONFIG) --out $(BUILD)/signoff/spare_full
+
+signoff-metal:
+	signoff run $(METAL_CONFIG) --out $(BUILD)/signoff/metal_full
+
 # The same with the release bars, under which nothing may stay open
 release: CLOCK_DEF_STAGE = final
-release: $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO_SYNTH_NETLIST) $(ECO_GDS)
-	$(MAKE) --no-print-directory -j 1 -k release-block release-eco
+release: $(ALL_OWN_CHECKS) $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory -j 1 -k release-block release-eco release-spare release-metal
 
 release-block:
 	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
 
 release-eco:
 	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/eco_release
+
+release-spare:
+	signoff run $(SPARE_CONFIG) --release --out $(BUILD)/signoff/spare_release
+
+release-metal:
+	signoff run $(METAL_CONFIG) --release --out $(BUILD)/signoff/metal_release
+
+.PHONY: signoff-spare signoff-metal release-spare release-metal
 
 # -----------------------------------------------------------------------------
 # Release 1.2 ECO
