@@ -9,6 +9,9 @@ SPARE_ESTIMATE := tests/cases/spare_plan_revision_b.txt
 spare_plan_inputs := scripts/spare_plan.tcl $(SPARE_DIR)/spare_cells.rpt $(SPARE_DIR)/spare.def \
 	$(ECO_LAYOUT)/barrier_cells.rpt $(SPARE_ESTIMATE)
 
+# The ECO stage writes its cell list beside its DEF
+$(ECO_LAYOUT)/barrier_cells.rpt: $(ECO_LAYOUT)/barrier.def ;
+
 # $(call spare_plan,SPARE_CELLS,REPORT)
 spare_plan = tclsh scripts/spare_plan.tcl -spares $(1) -layout $(SPARE_DIR)/spare.def \
 	-barrier $(ECO_LAYOUT)/barrier_cells.rpt -estimate $(SPARE_ESTIMATE) -report $(2)
