@@ -2,28 +2,10 @@
 # spare_timing.tcl   Port arcs and descriptor path, one corner a session
 # =============================================================================
 
-source [file join [file dirname [info script]] .. flow views.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 
-set platform_dir $::env(PLATFORM_DIR)
-set corner       $::env(TIMING_CORNER)
 set report_file  $::env(TIMING_REPORT)
-set_thread_count $::env(NUM_CORES)
-
-set corner_tags {ss SS tt TT ff FF}
-if {![dict exists $corner_tags $corner]} {
-    error "spare_timing: TIMING_CORNER is $corner, not one of [dict keys $corner_tags]"
-}
-foreach file [corner_liberty_files $platform_dir [dict get $corner_tags $corner] $::env(TIMING_SEQ_DIR)] {
-    read_liberty $file
-}
-
-read_layout_def $platform_dir $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
-
-set ::clock_tree_built 1
-foreach sdc $::env(TIMING_SDC) {
-    read_sdc $sdc
-}
+open_timing_session spare_timing
 
 proc ps {value} {
     format %.2f $value
