@@ -31,8 +31,8 @@ eco-src: $(ECO_SRC)/design.json
 # the copy's folder, whose absolute path the description holds
 $(ECO_SRC_STAMP): $(ECO_SRC_INPUTS) eco-force
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ECO_SRC))"; echo "$(ECO_PATCHES)"; sha256sum $(ECO_SRC_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(abspath $(ECO_SRC))"; echo "$(ECO_PATCHES)"; sha256sum $(ECO_SRC_INPUTS); } > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The copy is made afresh and takes its place only when every patch has
 # applied without fuzz. Synthesis reads one functional SDC from its working
@@ -69,10 +69,10 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # exist when make reads this file
 $(ECO_SYNTH_STAMP): $(ECO_SRC)/design.json tools/synth.tcl $(BUILD)/cells/dont_use.txt eco-force
 	@mkdir -p $(@D)
-	@{ $(SYNTH_TOOL) --version 2>/dev/null | head -1; \
+	@( $(SYNTH_TOOL) --version 2>/dev/null | head -1; \
 		sha256sum tools/synth.tcl $(BUILD)/cells/dont_use.txt; \
-		cd $(ECO_SRC) && sha256sum design.json rtl/*.sv constraints/achillea_fme_func.sdc; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		cd $(ECO_SRC) && sha256sum design.json rtl/*.sv constraints/achillea_fme_func.sdc ) > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The synthesis script reads design.json and constraints/ from its working
 # folder, which is the copy. Every SDC line must have been applied, because

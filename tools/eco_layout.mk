@@ -35,8 +35,8 @@ ECO_LAYOUT_ENV = \
 # as the release 1.1 stages do
 $(ECO_LAYOUT)/barrier.sum: $(barrier_inputs) eco-layout-sums
 	@mkdir -p $(@D)
-	@{ $(PNR) --version; sha256sum $(barrier_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(PNR) --version; sha256sum $(barrier_inputs); } > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_LAYOUT)/barrier.odb $(ECO_LAYOUT)/barrier.def $(ECO_LAYOUT)/barrier.v $(ECO_LAYOUT)/scan_chains.rpt &: $(ECO_LAYOUT)/barrier.sum
 	@echo "layout: barrier ECO"
@@ -71,7 +71,7 @@ eco_path_def  = $(if $(filter start,$(1)),$(ECO_START_DIR)/final.def,$(ECO_LAYOU
 eco_path_spef = $(if $(filter start,$(1)),$(ECO_START_DIR)/final_rcx.spef,$(ECO_SPEF))
 
 define eco_path_session
-$(ECO_PATHS_DIR)/$(1)_$(2)_$(3).rpt: eco/barrier_timing.tcl flow/views.tcl $(call eco_path_def,$(1)) \
+$(ECO_PATHS_DIR)/$(1)_$(2)_$(3).rpt: eco/barrier_timing.tcl eco/timing_session.tcl flow/views.tcl $(call eco_path_def,$(1)) \
 		$(call eco_path_spef,$(1)) constraints/achillea_fme_$(2).sdc $(ECO_SDC) $(SEQ_FILES)
 	@mkdir -p $$(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TIMING_THREADS) TIMING_CORNER=$(3) TIMING_SEQ_DIR=$(SEQ_COPY) \

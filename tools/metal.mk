@@ -21,8 +21,8 @@ metal-src: $(METAL_SRC)/design.json
 
 $(METAL_SRC_STAMP): $(METAL_SRC_INPUTS) eco-force
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(METAL_SRC))"; echo "$(METAL_PATCHES)"; sha256sum $(METAL_SRC_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(abspath $(METAL_SRC))"; echo "$(METAL_PATCHES)"; sha256sum $(METAL_SRC_INPUTS); } > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # Made as release 1.2's copy is, with the ECO exceptions at the end of the
 # functional SDC that synthesis reads
@@ -53,10 +53,10 @@ metal-synth: $(METAL_SYNTH_NETLIST)
 
 $(METAL_SYNTH_STAMP): $(METAL_SRC)/design.json tools/synth.tcl $(BUILD)/cells/dont_use.txt eco-force
 	@mkdir -p $(@D)
-	@{ $(SYNTH_TOOL) --version 2>/dev/null | head -1; \
+	@( $(SYNTH_TOOL) --version 2>/dev/null | head -1; \
 		sha256sum tools/synth.tcl $(BUILD)/cells/dont_use.txt; \
-		cd $(METAL_SRC) && sha256sum design.json rtl/*.sv constraints/achillea_fme_func.sdc; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		cd $(METAL_SRC) && sha256sum design.json rtl/*.sv constraints/achillea_fme_func.sdc ) > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(METAL_SYNTH_NETLIST): $(METAL_SYNTH_STAMP)
 	rm -rf $@ $(METAL_SYNTH_DIR)/stages

@@ -32,8 +32,8 @@ REVB_LAYOUT_ENV = \
 # Reruns only when the content of an input or the router's version changes
 $(REVB_LAYOUT)/revision_b.sum: $(revb_layout_inputs) revision-b-force
 	@mkdir -p $(@D)
-	@{ $(PNR) --version; sha256sum $(revb_layout_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(PNR) --version; sha256sum $(revb_layout_inputs); } > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(REVB_LAYOUT)/revision_b.odb $(REVB_LAYOUT)/revision_b.def $(REVB_LAYOUT)/revision_b.v \
 		$(REVB_LAYOUT)/revision_b_flops.txt $(REVB_LAYOUT)/revision_b_patched.def \
@@ -206,7 +206,7 @@ revision-b-reset-x: $(REVB_LAYOUT)/revision_b.v
 		|| { echo "revision-b-reset-x: FAIL, see $(NETSIM_DIR)/revb_reset/sim.log"; exit 1; }
 
 # Port arcs and the descriptor path against release 1.1, at SS
-$(SPARE_PATHS)/revb_ss.tsv: eco/spare_timing.tcl flow/views.tcl $(REVB_DEF) $(REVB_SPEF) constraints/achillea_fme_func.sdc $(ECO_SDC) $(SEQ_FILES)
+$(SPARE_PATHS)/revb_ss.tsv: eco/spare_timing.tcl eco/timing_session.tcl flow/views.tcl $(REVB_DEF) $(REVB_SPEF) constraints/achillea_fme_func.sdc $(ECO_SDC) $(SEQ_FILES)
 	@mkdir -p $(SPARE_PATHS)
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TIMING_THREADS) TIMING_CORNER=ss TIMING_SEQ_DIR=$(SEQ_COPY) \
 		TIMING_DEF=$(REVB_DEF) TIMING_SPEF=$(REVB_SPEF) \
@@ -264,3 +264,57 @@ metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-co
 	@$(MAKE) --no-print-directory $(METAL_VIEW_VARIABLES) $(subst metal-,eco-,$@)
 
 .PHONY: metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare
+
+# -----------------------------------------------------------------------------
+# Touched paths: slack through each net that revision B routed, before (the
+# spare database) and after, at SS and FF
+# -----------------------------------------------------------------------------
+
+REVB_TOUCHED      := $(SPARE_PATHS)/touched
+REVB_TOUCHED_NETS := $(REVB_LAYOUT)/revision_b_touched.txt
+
+# $(call touched_session,DEF,SPEF,CORNER,REPORT,STRICT)
+touched_session = mkdir -p $(REVB_TOUCHED) && PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TIMING_THREADS) \
+	TIMING_CORNER=$(3) TIMING_SEQ_DIR=$(SEQ_COPY) TIMING_DEF=$(1) TIMING_SPEF=$(2) \
+	TIMING_SDC="constraints/achillea_fme_func.sdc $(ECO_SDC)" TIMING_REPORT=$(4).new \
+	TOUCHED_NETS=$(REVB_TOUCHED_NETS) TOUCHED_STRICT=$(5) \
+	openroad -no_splash -threads $(TIMING_THREADS) -exit eco/touched_paths.tcl > $(4:.tsv=.log) 2>&1 \
+	|| { rm -f $(4).new; tail -n 20 $(4:.tsv=.log); exit 1; }; mv $(4).new $(4)
+
+touched_inputs := eco/touched_paths.tcl eco/timing_session.tcl flow/views.tcl constraints/achillea_fme_func.sdc $(ECO_SDC) $(SEQ_FILES) \
+	$(REVB_TOUCHED_NETS)
+
+$(REVB_TOUCHED)/spare_ss.tsv: $(touched_inputs) $(SPARE_DEF) $(SPARE_SPEF)
+	@$(call touched_session,$(SPARE_DEF),$(SPARE_SPEF),ss,$@,0)
+
+$(REVB_TOUCHED)/spare_ff.tsv: $(touched_inputs) $(SPARE_DEF) $(SPARE_SPEF)
+	@$(call touched_session,$(SPARE_DEF),$(SPARE_SPEF),ff,$@,0)
+
+$(REVB_TOUCHED)/revb_ss.tsv: $(touched_inputs) $(REVB_DEF) $(REVB_SPEF)
+	@$(call touched_session,$(REVB_DEF),$(REVB_SPEF),ss,$@,1)
+
+$(REVB_TOUCHED)/revb_ff.tsv: $(touched_inputs) $(REVB_DEF) $(REVB_SPEF)
+	@$(call touched_session,$(REVB_DEF),$(REVB_SPEF),ff,$@,1)
+
+touched_reports := $(addprefix $(REVB_TOUCHED)/,spare_ss.tsv revb_ss.tsv spare_ff.tsv revb_ff.tsv)
+
+# The four sessions, seven minutes each, run side by side
+revision-b-touched: scripts/touched_compare.tcl
+	@$(MAKE) --no-print-directory -j 4 $(touched_reports)
+	@tclsh scripts/touched_compare.tcl $(touched_reports) > $(REVB_TOUCHED)/touched.rpt; status=$$?; \
+		cat $(REVB_TOUCHED)/touched.rpt; exit $$status
+
+# The comparison must fail on a report with one touched path made late
+revision-b-touched-bad: scripts/touched_compare.tcl $(touched_reports) tests/cases/touched_path_late.tcl
+	@mkdir -p $(REVB_TOUCHED)/bad
+	@tclsh tests/cases/touched_path_late.tcl $(REVB_TOUCHED)/revb_ss.tsv $(REVB_TOUCHED)/bad/revb_ss.tsv \
+		> $(REVB_TOUCHED)/bad/late.txt
+	@if tclsh scripts/touched_compare.tcl $(REVB_TOUCHED)/spare_ss.tsv $(REVB_TOUCHED)/bad/revb_ss.tsv \
+		$(REVB_TOUCHED)/spare_ff.tsv $(REVB_TOUCHED)/revb_ff.tsv > $(REVB_TOUCHED)/bad/touched.log; then \
+		cat $(REVB_TOUCHED)/bad/touched.log; echo "revision-b-touched-bad: the late path passed"; exit 1; fi
+	@net=$$(sed -n 's/^touched_path_late: //p' $(REVB_TOUCHED)/bad/late.txt); \
+		grep -qxF "touched paths: FAIL $$net setup slack -5.00 ps" $(REVB_TOUCHED)/bad/touched.log \
+		|| { tail -n 5 $(REVB_TOUCHED)/bad/touched.log; echo "revision-b-touched-bad: wrong failure"; exit 1; }
+	@echo "revision-b-touched-bad: the late path fails as it must"
+
+.PHONY: revision-b-touched revision-b-touched-bad

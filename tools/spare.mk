@@ -29,8 +29,8 @@ SPARE_ENV = \
 # Reruns only when the content of an input or the router's version changes
 $(SPARE_DIR)/spare.sum: $(spare_inputs) spare-sums
 	@mkdir -p $(@D)
-	@{ $(PNR) --version; sha256sum $(spare_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(PNR) --version; sha256sum $(spare_inputs); } > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(SPARE_DIR)/spare.odb $(SPARE_DIR)/spare.def $(SPARE_DIR)/spare.v $(SPARE_DIR)/scan_chains.rpt $(SPARE_DIR)/spare_cells.rpt &: $(SPARE_DIR)/spare.sum
 	@echo "layout: spare cells"
@@ -176,7 +176,7 @@ spare_arc_def  = $(if $(filter r11,$(1)),$(LAYOUT)/final.def,$(if $(filter r12,$
 spare_arc_spef = $(if $(filter r11,$(1)),$(LAYOUT)/final_rcx.spef,$(if $(filter r12,$(1)),$(ECO_SPEF),$(SPARE_SPEF)))
 
 define spare_arc_session
-$(SPARE_PATHS)/$(1)_$(2).tsv: eco/spare_timing.tcl flow/views.tcl $(call spare_arc_def,$(1)) $(call spare_arc_spef,$(1)) \
+$(SPARE_PATHS)/$(1)_$(2).tsv: eco/spare_timing.tcl eco/timing_session.tcl flow/views.tcl $(call spare_arc_def,$(1)) $(call spare_arc_spef,$(1)) \
 		constraints/achillea_fme_func.sdc $(ECO_SDC) $(SEQ_FILES)
 	@mkdir -p $(SPARE_PATHS)
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TIMING_THREADS) TIMING_CORNER=$(2) TIMING_SEQ_DIR=$(SEQ_COPY) \
