@@ -45,8 +45,8 @@ final_inputs        := $(LAYOUT_COMMON) flow/final.tcl $(LAYOUT)/eco.odb
 define layout_stage
 $(LAYOUT)/$(1).sum: $$($(1)_inputs) layout-sums
 	@mkdir -p $$(@D)
-	@{ $(PNR) --version; sha256sum $$($(1)_inputs); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ $(PNR) --version; sha256sum $$($(1)_inputs); } > $$@.$$$$$$$$.new \
+		&& if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 $(LAYOUT)/$(1).odb $(LAYOUT)/$(1).def &: $(LAYOUT)/$(1).sum
 	@echo "layout: $(1)"

@@ -20,8 +20,8 @@ $(BUILD)/cells/dont_use.txt: $(BUILD)/cells/approved.txt ;
 # does, so a checkout or a touch with equal content rebuilds nothing.
 $(SYNTH_STAMP): $(SYNTH_INPUTS) synth-force
 	@mkdir -p $(SYNTH_DIR)
-	@{ $(SYNTH_TOOL) --version 2>/dev/null | head -1; sha256sum $(SYNTH_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(SYNTH_TOOL) --version 2>/dev/null | head -1; sha256sum $(SYNTH_INPUTS); } > $@.$$$$.new \
+		&& if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $@ $(SYNTH_DIR)/stages
