@@ -149,9 +149,21 @@ spare-check-clock: $(SPARE_DEF)
 # Netlist checks
 # -----------------------------------------------------------------------------
 
+# The job of eco_equiv_job, with every spare flop tied as pair_spares.tcl
+# does with the unused ones: each reaches SI pins alone, which scan_en held
+# low never reads
+spare_equiv_job = \
+	rm -rf $(1) && mkdir -p $(1)/in \
+	&& tclsh tools/equiv/drop_port.tcl $(ECO_SYNTH_NETLIST) $(1)/in/golden.v scan_out \
+	&& tclsh tools/equiv/drop_port.tcl $(2) $(1)/dropped.v scan_out \
+	&& tclsh tools/equiv/pair_spares.tcl $(1)/dropped.v $(1)/in/net.v - \
+	&& rm $(1)/dropped.v \
+	&& sed -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv/eco_job.yaml > $(1)/job.yaml
+
 # Register by register with release 1.2's patched synthesis, scan held off
-spare-equiv: $(SPARE_DIR)/spare.v $(ECO_SYNTH_NETLIST)
-	@$(call eco_equiv_job,$(ECO_EQUIV_ROOT)/spare,$(SPARE_DIR)/spare.v) \
+spare-equiv: $(SPARE_DIR)/spare.v $(ECO_SYNTH_NETLIST) tools/equiv/pair_spares.tcl
+	@$(call spare_equiv_job,$(ECO_EQUIV_ROOT)/spare,$(SPARE_DIR)/spare.v) \
 		|| { echo "spare-equiv: could not prepare the job"; exit 1; }
 	@$(call equiv_run,$(ECO_EQUIV_ROOT)/spare)
 	@test "$$(cat $(ECO_EQUIV_ROOT)/spare/status)" = 0 \

@@ -4,6 +4,8 @@
 #
 # Usage: tclsh tools/equiv/pair_spares.tcl IN.v OUT.v LIST
 #
+# LIST "-" names no flop, for the spare database, where no spare is used.
+#
 # Registers are paired by name, so each spare flop that LIST names takes the
 # name of the register it holds. Every other spare flop has no partner, and
 # a pin that it reaches leaves its register unpaired, so it becomes a
@@ -13,8 +15,8 @@
 
 lassign $argv input output list
 
-set channel [open $list r]
 set names {}
+set channel [open [expr {$list eq "-" ? "/dev/null" : $list}] r]
 foreach line [split [read $channel] "\n"] {
     if {[string trim $line] eq "" || [string match #* $line]} {
         continue
@@ -26,7 +28,7 @@ foreach line [split [read $channel] "\n"] {
     dict set names {*}$line
 }
 close $channel
-if {[dict size $names] == 0} {
+if {$list ne "-" && [dict size $names] == 0} {
     puts stderr "pair_spares: $list names no flop"
     exit 1
 }
