@@ -33,3 +33,21 @@ achillea_fme_eco,setup_slack_ns,0.00063
 achillea_fme_eco,synth_cells,101917
 achillea_fme_eco,timed_endpoints,77856
 achillea_fme_eco,wire_length_um,807107
+achillea_fme_spare,bench_barrier_start_lower_cycles,4
+achillea_fme_spare,bench_barrier_start_upper_cycles,10
+achillea_fme_spare,bench_cycles_per_block,323
+achillea_fme_spare,bench_cycles_per_tile,323
+achillea_fme_spare,bench_cycles_per_tile_32x32,316
+achillea_fme_spare,cell_area_um2,17540.6
+achillea_fme_spare,core_area_um2,54429.8
+achillea_fme_spare,die_area_um2,56493.9
+achillea_fme_spare,excepted_endpoints,192
+achillea_fme_spare,exceptions,18
+achillea_fme_spare,hold_slack_ns,0.008898
+achillea_fme_spare,max_delays_ns,10.714
+achillea_fme_spare,period_ns,0.714
+achillea_fme_spare,power_mw,147.292
+achillea_fme_spare,setup_slack_ns,0.002398
+achillea_fme_spare,synth_cells,101917
+achillea_fme_spare,timed_endpoints,78592
+achillea_fme_spare,wire_length_um,811026
