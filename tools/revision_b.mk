@@ -240,16 +240,16 @@ revision-b-picture: $(REVB_LAYOUT)/revision_b.png
 # Hand-off views of release 1.3, from revision B's layout
 # -----------------------------------------------------------------------------
 
-$(REVB_LAYOUT)/revision_b_held.odb: $(REVB_DEF) eco/held_database.tcl flow/views.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) HELD_DEF=$(REVB_DEF) HELD_ODB=$@ \
-		$(PNR) -threads 2 -no_splash -exit -log $(REVB_LAYOUT)/held_database.log eco/held_database.tcl \
-		> /dev/null 2> $(REVB_LAYOUT)/held_database.err \
-		|| { rm -f $@; tail -n 20 $(REVB_LAYOUT)/held_database.log; exit 1; }
-
 # The release 1.2 view rules, pointed at revision B's files and folders. The
-# abstract is compared with release 1.1's, and so are the models.
+# abstract is compared with release 1.1's, and so are the models. The
+# database is the stage's: a database read from the held DEF lists VDD and
+# VSS before the signal pins, so its abstract came out in another pin order
+# than release 1.1's. The stage's database has the held layout's cells,
+# pins and connections; it differs in the wires of the 89 touched nets and
+# five other inner nets, none of them a port's, and the wires are carried by
+# the GDS and the SPEF, both from the held layout.
 METAL_VIEW_VARIABLES := \
-	ECO_ODB=$(abspath $(REVB_LAYOUT))/revision_b_held.odb \
+	ECO_ODB=$(abspath $(REVB_LAYOUT))/revision_b.odb \
 	ECO_NETLIST=$(REVB_LAYOUT)/revision_b.v \
 	ECO_GDS=$(REVB_LAYOUT)/revision_b_held.gds \
 	ECO_DEF=$(REVB_DEF) \
@@ -260,7 +260,7 @@ METAL_VIEW_VARIABLES := \
 	ECO_TOP_TRIAL=$(BUILD)/metal/top
 
 metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare: \
-		$(REVB_LAYOUT)/revision_b_held.odb $(REVB_SPEF) $(REVB_LAYOUT)/revision_b_held.gds
+		$(REVB_LAYOUT)/revision_b.odb $(REVB_SPEF) $(REVB_LAYOUT)/revision_b_held.gds
 	@$(MAKE) --no-print-directory $(METAL_VIEW_VARIABLES) $(subst metal-,eco-,$@)
 
 .PHONY: metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare
