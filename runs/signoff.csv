@@ -33,6 +33,24 @@ achillea_fme_eco,setup_slack_ns,0.00063
 achillea_fme_eco,synth_cells,101917
 achillea_fme_eco,timed_endpoints,77856
 achillea_fme_eco,wire_length_um,807107
+achillea_fme_metal,bench_barrier_start_lower_cycles,4
+achillea_fme_metal,bench_barrier_start_upper_cycles,10
+achillea_fme_metal,bench_cycles_per_block,323
+achillea_fme_metal,bench_cycles_per_tile,323
+achillea_fme_metal,bench_cycles_per_tile_32x32,316
+achillea_fme_metal,cell_area_um2,17540.6
+achillea_fme_metal,core_area_um2,54429.8
+achillea_fme_metal,die_area_um2,56493.9
+achillea_fme_metal,excepted_endpoints,192
+achillea_fme_metal,exceptions,18
+achillea_fme_metal,hold_slack_ns,0.008898
+achillea_fme_metal,max_delays_ns,10.714
+achillea_fme_metal,period_ns,0.714
+achillea_fme_metal,power_mw,147.293
+achillea_fme_metal,setup_slack_ns,0.003885
+achillea_fme_metal,synth_cells,104740
+achillea_fme_metal,timed_endpoints,78615
+achillea_fme_metal,wire_length_um,811514
 achillea_fme_spare,bench_barrier_start_lower_cycles,4
 achillea_fme_spare,bench_barrier_start_upper_cycles,10
 achillea_fme_spare,bench_cycles_per_block,323
