@@ -319,8 +319,11 @@ The table below lists every finding.
        flops, into a chain of its clock between two flops that share an
        ungated leaf, which it also takes. Chains stay at most 285 long.
      - Spare trial with one group (sign-off structure, crossings, equiv,
-       frozen, rtl, constrained, clocks), the whole spare run, the clock and
-       scan checks and the shift simulation on the spare database
+       constrained, clocks and rtl passed; frozen logic objected, run 24);
+       the whole sign-off run of the spare database (constrained, clocks,
+       structure and slack passed, SIGNOFF PASS, run 24) and of revision B
+       (run 25); ``make spare-scan-shift`` (72 chains, spare flops included,
+       passed) and ``make revision-b-scan-shift``
    * - R39
      - Revision B's clock joins would use up the descriptor input path's
        margin, which release 1.2's five clock joins took from +1.7 to
@@ -331,8 +334,10 @@ The table below lists every finding.
        no clock net. The grid group nearest the descriptor skid registers
        hangs its flops on their leaf, so that their capture clock follows
        the mean that the spare flops raise.
-     - Setup at SS on the spare and revision B layouts, with the descriptor
-       path and its capture clock before and after (``make spare-paths``)
+     - Setup at SS on the spare database +2.40 ps (sign-off, run 24; release
+       1.2 +0.63 ps), the descriptor path +3.02 ps with its capture clock at
+       326.6 ps against a mean of 306.5 ps (``make spare-paths``); revision B
+       in run 25
    * - R40
      - A buffer beside each source flop does not take back the port timing
        that release 1.2 lost: ``ahb_hrdata`` moved on the clock side, where
@@ -345,7 +350,9 @@ The table below lists every finding.
        reset term reads a reset distribution net that reaches no output, and
        the held term reads ``desc_hold`` through the hold buffer on its QN.
      - ``make spare-paths``: every clk output within 5 ps of release 1.1 at
-       SS, ``ahb_hrdata`` with the rest given by cause
+       SS (``res_valid`` +4.6 ps the most), ``ahb_hrdata`` +23.9 ps and
+       ``ahb_hreadyout`` +27.7 ps left on the data side, with the cause
+       (run 24); open in the README
    * - R41
      - The revision is larger than planned (the tag is held in eleven
        places, each scan flop needs a two-spare hold mux, the job store a
@@ -358,5 +365,8 @@ The table below lists every finding.
        store, the minimum unit, the AHB slave and the control unit's
        synchronizers and crossing registers. The plan check assigns both
        cases cell by cell, wide gates broken into two-input spares.
-     - ``make spare-plan`` (both cases assigned in full, farthest distance),
-       ``make spare-plan-bad`` (a spare set without flops fails)
+     - ``make spare-plan``: release 1.2's change 97 of 97 spares within
+       19.8 um, revision B's estimate 47 of 47 within 11.9 um (run 24);
+       ``make spare-plan-bad``: a spare set without flops assigns 36 of 47
+       and fails; revision B as built used 49 spares, farthest 18.3 um
+       (run 25)
