@@ -323,6 +323,25 @@ The firmware's sequence for a frame barrier is given in the interface
 document (frame barrier, normal sequence). A top that does not use the
 barrier leaves CONTROL at 0, and the block then behaves as release 1.1.
 
+Release 1.3 views
+=================
+
+``make metal-handoff`` writes the views of release 1.3, which are revision
+B's, into ``build/metal/handoff/``: GDS and SPEF from the layout with every
+other wire held, and LEF, netlist, Liberty per corner and SDC from the
+revision B stage's database. The abstract is byte for byte release 1.1's,
+so a top placed for release 1.1 or 1.2 takes release 1.3 unchanged, and the
+output load limits are those of release 1.2 within 0.02 fF. The SDC views
+carry release 1.2's crossing exception; revision B adds no clock, mode or
+exception.
+
+The comparison of the models with release 1.1's (``make metal-model-compare``) was running when this section was written.
+
+A top that reads result bit 47 gets the frame barrier of the result's own
+descriptor or of a ``ctu_end`` descriptor before it (interface document,
+Result); CONFIG bits 7:4 read 1 from revision B on and 0 before, so
+firmware can tell the revisions apart.
+
 Approved cells
 ==============
 

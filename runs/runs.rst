@@ -44,6 +44,8 @@ Run  Commit    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Cells   
 21   97eb360   release    +1.7      0          +9.1      5        0     103,213    56,494   `21-release-1.1`_
 22   9e6cb8d   ECO        +0.6      0          +9.3      --       0     101,917    56,494   `22-frame-barrier-eco`_
 23   d7cb623   release    +0.6      0          +9.3      --       0     101,917    56,494   `23-release-1.2`_
+24   96738c0   spares     +2.4      0          +8.9      --       0     101,917    56,494   `24-spare-database`_
+25   96738c0   metal ECO  +3.9      0          +8.9      --       0     104,740    56,494   `25-revision-b`_
 ==== ========= ========== ========= ========== ========= ======== ===== ========== ======== =========================
 
 The worst paths and the clk tree of run 14's layout are recorded in
@@ -57,6 +59,11 @@ record gives the trials before it. Run 22 is the frame barrier of release
 equivalence compares with, and it has no global route of its own. Run 23 is
 release 1.2: both configurations, the block and the ECO, signed off under
 the release bars from one clean clone; its row gives the ECO's figures.
+Run 24 is the spare database of release 1.3, a placement ECO on run 23's
+layout, and run 25 is revision B, a metal-only ECO on run 24's layout. Both
+were signed off on the work build, with ``--record`` and the normal bars;
+run 24's cells are release 1.2's patched synthesis, and run 25's the
+synthesis of both patches.
 
 Runs 08 to 19 ran outside CI, which takes the flow through routing on every
 landing. Runs 09 to 14, 16 and 19 are whole sign-off runs, and runs 16 and
@@ -88,3 +95,5 @@ check holds later runs to them.
 .. _21-release-1.1: 21-release-1.1.rst
 .. _22-frame-barrier-eco: 22-frame-barrier-eco.rst
 .. _23-release-1.2: 23-release-1.2.rst
+.. _24-spare-database: 24-spare-database.rst
+.. _25-revision-b: 25-revision-b.rst

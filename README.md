@@ -9,249 +9,197 @@ three alternative filter sets. One unit serves one encode pipe at 1.40 GHz,
 one 8x8 block per 360 cycles. It is hardened flat on ASAP7 with 32 SRAM
 macros and the yield-approved cell list.
 
-![Routed layout](runs/images/final.png)
+<img src="runs/images/revision-b.png" width="480" alt="Release 1.3 layout, revision B, with the used spares marked">
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports, registers and reset behaviour (`interface.rst`), the unit interfaces
-(`units.rst`), the plan review (`design_review.rst`) and the integration
-notes with the hand-off views (`integration.rst`). Runs are recorded in
-`runs/`.
+(`units.rst`), the plan review (`design_review.rst`), the integration notes
+with the hand-off views (`integration.rst`) and the release notes
+(`release_notes.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-Release 1.2 adds a frame barrier, so that the firmware can load the next
-frame's tables without refused accesses while descriptors keep arriving
-(descriptor bit 55, CONTROL `hold` at 0x000C, STATUS bit 2 `held`; see
-`doc/interface.rst`). It is a functional ECO on release 1.1's routed
-database: the release 1.1 RTL, constraints, bench and flow are unchanged and
-`make final` still builds release 1.1's routed DEF byte for byte, while the
-RTL and bench changes are patches in `eco/` and the ECO stage adds 12 flops
-and 56 gates with no start cell moved or removed (run 22). Both sign-off
-configurations, the block (`signoff/achillea_fme.toml`, release 1.1's
-layout) and the ECO (`signoff/achillea_fme_eco.toml`), are built and
-signed off by `make release`. Release 1.2 is signed off: on a clean clone
-of commit d7cb623 (tag `v1.2`), `make release` passed every own check of
-both configurations and gave SIGNOFF PASS under the release bars for each
-(run 23).
+Release 1.3, in progress, is the block's tape-out database with spare
+cells (run 24) and revision B, a metal-only ECO on those spares (run 25),
+which returns the frame barrier in result bit 47 and reads revision 1 in
+CONFIG. Its hand-off views are revision B's (`make metal-handoff`). Both new
+configurations are signed off on the work build: SIGNOFF PASS for
+`achillea_fme_spare` (run 24) and `achillea_fme_metal` (run 25), with the
+normal bars, since the sign-off command writes the record (`--record`) only
+outside a release run. `make release` on a clean clone, which would make
+release 1.3, has not run to its end (see Still open). Release 1.2 (commit
+d7cb623, tag `v1.2`) is the latest signed-off release; the block and ECO
+layouts that run 23 signed off are rebuilt byte for byte (release 1.1 DEF
+MD5 `62ef9516ab72ad45a8ab79208eb3f6b6`, release 1.2 DEF
+`cc8722ce13112bf823b941a756c52bf2`).
 
-Release 1.1 is signed off (run 21, commit 97eb360). It gates every macro
-clock pin and two register groups by access, and takes the workload's power
-from 278.3 to 146.7 mW. The outline is frozen.
+## Targets
 
-The table below gives the targets against the figures of release 1.1 (runs 21 and 23) and of the release 1.2 ECO layout (runs 22 and 23).
+Release 1.3's figures: the spare database (configuration
+`achillea_fme_spare`) and revision B (`achillea_fme_metal`), from the
+sign-off runs and own checks of runs 24 and 25 on the work build. Release
+1.1's and 1.2's figures are in their run records (runs 21 to 23).
 
-| Target | Limit | Release 1.1 | Release 1.2 ECO | Source |
+| Target | Limit | Spare database | Revision B | Source |
 |---|---|---|---|---|
 | Throughput, 8x8 blocks | at most 360 cycles a block | 323 | 323 | bench `workload` |
 | Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | 316 | bench `large` |
-| Stage turnaround | at most 4 cycles | 4 | not changed by the ECO | bench checker, `make bench-checks` |
-| Barrier start after `hold` is cleared | at most 10 clk cycles (specification) | -- | 4 to 10 seen from the ports | bench, four-part run |
-| Setup, func, SS / TT / FF | 0 ps | +1.7 / +104.4 / +157.9 ps | +0.6 / +104.7 / +158.0 ps | sign-off |
-| Setup, shift, SS | 0 ps | +6.54 ns | +6.54 ns | sign-off |
-| Hold, SS and FF, both modes | 0 ps | +37.5 (SS), +9.1 (FF) ps | +35.8 (SS), +9.3 (FF) ps | sign-off |
-| TNS, every mode and corner | 0 | 0 | 0 | sign-off |
-| New crossings, SS / FF | within one clk period | -- | +503.8 / +617.0 ps (`hold_send`) | `make eco-crossings` |
-| clk skew, SS | 60 ps | 26.6 ps | 26.6 ps | `make check-clock`, `make eco-check-clock` |
-| clk insertion, SS | 380 ps | 323.4 (latest pin), 307 (mean) ps | 323.0, 306 ps | the same, sign-off |
-| Power, sustained workload | at most 230 mW (goal) | 146.7 mW | 146.7 mW | sign-off goals |
-| Static IR drop | 3% per rail | 1.56% (10.9 mV) | 1.56% (10.9 mV) | sign-off |
-| Router and DRC violations | 0 | 0 | 0 | flow and sign-off |
-| Off-list instances, routed | 0 | 0 of 259,521 | 0 of 259,649 | `make audit`, `make eco-audit` |
-| SLVT share, routed | at most 28% | 3.69% | 3.68% | the same |
-| Die area | at most 56,500 um2, 1.4:1 | 56,494 um2 (281.232 x 200.880 um) | frozen, the same | sign-off goals and frozen check |
-| ECO cells moved / removed / added | 0 / 0 / at most 68 (own goals) | -- | 0 / 0 / 68 | sign-off goals |
-| ECO nets rerouted | at most 150 (own goal) | -- | 141 | sign-off goals |
-| Cells, synthesized | about 85,000 planned | 103,213 | 101,917 (patched RTL) | sign-off |
-| Timing models against the layout | 5 ps or 2% | 0.6 ps at most | 0.6 ps at most | `make check-views`, `make eco-check-views` |
-| Model output load limits | within the layout's | 36.7 to 149.1 fF at SS | 36.7 to 149.1 fF, within 0.1 fF of release 1.1 | the same |
-| Trial top from the views | 0 violations, every pin reached | 0 violations, 563 of 563 pins | passes (run 23) | `make top-trial`, `make eco-top-trial` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars (runs 21 and 23) | SIGNOFF PASS, release bars (run 23) | sign-off |
+| Stage turnaround | at most 4 cycles | not measured; 4 on release 1.1's RTL | not measured | bench checker, `make bench-checks` (release 1.1 RTL) |
+| Barrier start after `hold` is cleared | at most 10 clk cycles | 4 to 10 seen from the ports | 4 to 10 | sign-off bench figures |
+| Result bit 47 and CONFIG revision | as `doc/interface.rst` | -- (release 1.2 function) | checked on every result of 12 runs | `make revb-bench` |
+| Setup, func, SS / TT / FF | 0 ps | +2.40 / +105.1 / +157.9 ps | +3.89 / +105.2 / +158.1 ps | sign-off |
+| Setup, shift, SS | 0 ps | +6.56 ns | +6.56 ns | sign-off |
+| Hold, SS / TT / FF, both modes | 0 ps | +34.6 / +19.7 / +8.9 ps | +34.6 / +19.7 / +8.9 ps | sign-off |
+| clk outputs' clock to output against release 1.1, SS | within 5 ps (issue) | +4.6 ps at most (`res_valid`) | +4.8 ps at most (`res_valid`) | `make spare-paths`, `make revision-b-paths` |
+| clk skew and insertion, SS | 60 ps; 380 ps | 29.1 ps; 325.4 ps | 29.1 ps; 325.4 ps | `make spare-check-clock`, `make revision-b-check-clock` |
+| Clock pin slew, TT | 60 ps | 47.4 ps | 47.4 ps | sign-off clocks |
+| Power, sustained workload | at most 230 mW (goal) | 147.3 mW | 147.3 mW | sign-off |
+| Static IR drop | 3% per rail | 1.58% (11.0 mV) | 1.58% (11.0 mV) | sign-off |
+| Router and DRC violations | 0 | 0 | 0 | stage, sign-off |
+| Off-list instances, routed | 0 | 0 of 261,533 | 0 of 261,533 | `make spare-audit`, `make revision-b-audit` |
+| SLVT share, routed | at most 28% | 3.61% | 3.61% | the same |
+| Die area | at most 56,500 um2 | 56,494 um2, frozen | 56,494 um2, frozen | sign-off goals and frozen check |
+| Cells added / moved / removed / resized | own goals | 2,340 / 0 / 0 / 0 (at most 2,340 / 0 / 0) | 0 / 0 / 0 / 0 | sign-off goals |
+| Nets rerouted | own goals | 1,395 (at most 1,500) | 89 (at most 120) | sign-off goals |
+| Spare plan, both cases within 20 um | all assigned | 97 of 97 (19.8 um), 47 of 47 (11.9 um) | 49 spares used, 18.3 um | `make spare-plan`, run 25 |
+| Mutants, all / control | 85% / 70% | 90% / 85% | 90% / 85% | sign-off |
+| Coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | sign-off |
+| Timing models against the layout | 5 ps or 2% | -- | 0.6 ps at most; load limits 36.7 to 149.1 fF at SS | `make metal-check-views` |
+| Abstract against release 1.1's | equal | -- | byte for byte | `make metal-lef-compare` |
+| Trial top from the views | 0 violations, every pin reached | -- | 0 violations, 563 of 563 pins | `make metal-top-trial` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, normal bars (run 24) | SIGNOFF PASS, normal bars (run 25) | sign-off |
 
 ## Closed and open
 
-Closed in release 1.2: the frame barrier, as
-an ECO on the signed-off layout with its own sign-off configuration, goals
-and frozen table (runs 22 and 23). The patched bench covers frames streamed across barriers with table
-updates between them, back-to-back CONTROL writes and reads, a quick clear
-and set of `hold` at swept phases, and either reset while held (review rows
-R33 to R37). The release 1.1 runs give the same results and cycles on the
-patched RTL (`make eco-bench-compare`), but for the register test, which
-changes at 0x000C.
+Done for release 1.3, which is not released yet:
 
-Closed in release 1.1: the workload's power is 146.7 mW against the goal of
-230 mW (278.3 mW in release 1.0), with every macro clock pin gated by its
-port's access and two register groups gated (runs 20 and 21). The timing
-models give each output the load at which it meets its slew limit.
+- Spare cells in the tape-out database (run 24): 2,225 spares (368 scan
+  flops) in 108 grid groups at most 20 um apart and 7 dense groups, with 115
+  scan enable buffers, placed on free sites of release 1.2's routed layout
+  with no start cell moved, removed or resized. The plan check assigns
+  release 1.2's change (97 spares, farthest 19.8 um) and revision B's
+  estimate (47, farthest 11.9 um) in full, and fails on a spare set without
+  flops. Every clk output's clock to output is within 5 ps of release 1.1's
+  at SS again (release 1.2 gave `desc_ready` +32.6 ps), and setup at SS is
+  +2.40 ps (release 1.2: +0.63 ps).
+- Revision B as a metal-only ECO (run 25): 49 spares rewired, 0 cells
+  added, moved, removed or resized, 89 nets routed with every other wire
+  held, so that no other net and no fill cell changed. Result bit 47
+  `barrier` and CONFIG `revision` are checked by the patched bench on every
+  result, and release 1.2's runs give the same results and cycles on
+  revision B's RTL but for bit 47 and CONFIG.
+- `make signoff` and `make release` take all four configurations.
 
 Still open:
 
-- The clock trunk is the tree builder's. No trunk is hand-built, and the
-  double width and spacing rule does not keep it on M6 and M7; it also
-  covers the ungated tree below the tap buffers.
-- The ungated clock taps are buffers, not the planned always-enabled gates,
-  because the equivalence check could not settle a routed netlist with those
-  gates (`tools/README.rst`).
-- This kit streams no layer above M9, so no top fed the block's straps from
-  above. Fed at their ends alone, as the trial top does, the straps would
-  drop far over the 3% (an estimate from release 1.0's geometry), so a chip
-  must land bumps or a redistribution layer on them, within the 1.44% that
-  the block leaves. No top drop analysis was run.
-- The proofs of mutants 102 and 107 run on the open formal tools, because
-  the equivalence check gave no answer on 102 and takes no assumption for
-  107. The in-flight bound of three is asserted in every bench run but not
-  proved. Sign-off's mutant table counts seven survivors (0, 2, 7 and 13 of
-  30, and 102, 104 and 107 of 20), as sign-off counts them; each has a bound
-  checker that catches it or a proof.
-- The locked bench's own bound-check list (`tb/fme_bound_checks.f`) fails,
-  and stays as a listed miss: `make bench-bound` runs it on every bench run
-  of the release 1.1 design, and passes only while every run fails on the
-  gates that open for table writes and fills while the engine is quiet (the
-  four coefficient macros, the table, and in one run the window and original
-  macros) and on its gate count (46 against 6), never on a lane or SATD
-  gate. Its count of six gates and its rule that every gate is closed at
-  rest do not hold with the macro gates. `tb/fme_gated_checks.f` checks the
-  lane and SATD gates as before.
-- No bench run reads or writes a register file in scan mode, so the
-  `scan_mode` term of their gate enables is tested by the wrapper bench
-  alone.
-- Setup at SS is +1.7 ps in release 1.1 and +0.6 ps on the ECO layout,
-  limited by the descriptor port paths behind their hold buffers. The ECO
-  does not touch those paths; its new flops load eight clock leaves, which
-  moves the mean clock arrival that the port budgets count from. The margin steps that run 14 named (cloning the coefficient
-  decode, splitting the H-to-V write enable) were not taken, since neither
-  path is the worst.
-- The drop analysis adds the specified macro powers to the macros' Liberty
-  power; the grid passes with that.
-- The SRAM macros have typical timing views only, so every figure on a macro
-  path is an estimate.
-- No top clock tree was built, and the trial top's GDS went through no DRC
-  or LVS.
-- The ECO's gates load existing flops whose outputs also reach ports (the
-  clk reset synchronizer, `desc_hold`, the AHB response flops), so the
-  ECO's models give later clock-to-output than release 1.1's: `desc_ready`
-  by 32.6 ps at SS (20.8 at TT, 14.8 at FF), the other clk outputs by 10 to
-  14 ps, `ahb_hrdata` by up to 43 ps, and AHB input setup by up to 177 ps
-  (`make eco-model-compare`). Every port keeps its budget in sign-off. A
-  buffer beside each of those flops would take most of it back, at one
-  more cell each; it was not done.
-- The tightest new path, from `held` into the table's access check, has
-  11.8 ps at SS.
-- From the ports the bench sees the barrier descriptor's start only as a
-  bound: the lower bound is checked against 10 clk cycles and the upper one
-  (10 cycles, by the first descriptor taken with a full queue) is printed.
-  The case of `hold` cleared while a table access is performed cannot be
-  made from one in-order AHB master, and RTL simulation cannot show two
-  synchronizer flops resolving an hclk cycle apart (R37).
-- The release 1.1 bench's register run stops at its first 0x000C access on
-  the patched RTL, so that run is compared only up to there.
-- Scan chains 0 and 33 read inverted at `scan_out` against release 1.1,
-  because each gained an odd number of flops; the shift simulation reads the
-  ECO's chain report.
-- The tags of the releases are in the project's repository; a clone that
-  does not fetch tags finds each release by the commit that this file names.
+- Release 1.3 is not released: `make release` on a clean clone of the
+  release commit, which rebuilds and signs off all four configurations one
+  after the other, was started and stopped to leave the machine to CI and
+  to the two new configurations' sign-off runs, since it takes longer than
+  this session had left (about four hours). There is no tag `v1.3`, no
+  release run record, and neither new configuration has been signed off
+  under the release bars, though `signoff/pending` is empty.
+- `ahb_hrdata` bits 0, 2, 3 and 9 and `ahb_hreadyout` leave the block up to
+  23.9 and 27.7 ps later than in release 1.1 at SS, on the data side: their
+  output wires couple to release 1.2's AHB decode wires laid beside them,
+  and `hreadyout` carries release 1.2's extra load. Each keeps over 1 ns of
+  its 1.125 ns budget; laying their wires again in the spare stage took
+  back bit 7 only.
+- 58 grid groups, in the lanes and above the window macros, hang their
+  spare flops on a gated leaf, because no ungated register stands within
+  reach there and a run taken 30 to 67 um away broke the 60 ps clock slew
+  limit. Those flops can serve only logic under that clock gate.
+- Sign-off's frozen check keeps ports, pins, pin order, outline and
+  placement for the spare database, not logic: its logic comparison takes
+  in the scan inputs, so the flop after each run of spare flops differs
+  (trial of one group, run 24). The equiv and rtl checks and the own
+  equivalence compare the function.
+- The own equivalence of both new layouts ties each unused spare flop to a
+  constant on its output, which reaches SI pins alone and is read only with
+  scan_en high; the check runs with scan_en held low.
+- Revision B used 49 spares against the plan's estimate of 47 (run 25).
+- The result queue's tie cell for write data bit 47 stays in revision B
+  with its output unconnected, since a metal-only change removes no cell.
+- Duplicates that remain (`duplicates`): the spare stage script repeats
+  about 90 lines of site search and fill handling and several small
+  procedures of release 1.2's ECO stage script (`eco/barrier.tcl`), which
+  could not be shared without changing the input of release 1.2's stage;
+  the ECO timing session repeats the shape of the frozen flow's timing
+  scripts, which could not change without running the release 1.1 stages
+  again.
+- The revision B view rules reuse release 1.2's rules in a sub-make, where
+  make warns that two rules name revision B's SPEF; the revision B rule is
+  the one used.
+- From release 1.2: setup margin on the descriptor input paths is small
+  (+2.40 ps on the spare database); the tightest new path of 1.2, `held`
+  into the table's access check, has 11.8 ps at SS; the bench sees the
+  barrier start only as a bound from the ports; the release 1.1 register
+  run is compared only up to its first 0x000C access; scan chains 0 and 33
+  read inverted at `scan_out` against release 1.1.
+- From release 1.1 and earlier: the clock trunk is the tree builder's, with
+  no double width and spacing rule on M6 and M7; the ungated clock taps are
+  buffers, not always-enabled gates, because the equivalence check could
+  not settle a routed netlist with them; no layer above M9 feeds the
+  straps, so a chip must land bumps or a redistribution layer on them and
+  no top drop analysis was run; mutants 102 and 107 are proved by the open
+  formal tools, and the in-flight bound of three is asserted but not
+  proved; the locked bench's bound-check list (`make bench-bound`) fails as
+  a listed miss on the macro and table gates; no bench run reads or writes
+  a register file in scan mode; the SRAM macros have typical timing views
+  only; no top clock tree was built, and the trial top's GDS went through
+  no DRC or LVS.
+- The full sign-off runs stay outside CI.
 
-## Release 1.2
+## Releases
 
-Release 1.2 is commit d7cb623 (tag `v1.2`), recorded in
-`runs/23-release-1.2.rst`, with the ECO in `runs/22-frame-barrier-eco.rst`.
-`make release` on a clean clone of it gave SIGNOFF PASS under the release
-bars for both configurations, one after the other, in 130 minutes.
-It adds the frame barrier of `doc/interface.rst` by the patches
-`eco/barrier_rtl.patch` and `eco/barrier_bench.patch`, which make applies to
-a copy in `build/eco/src`, and by the ECO stage `eco/barrier.tcl` on release
-1.1's routed database. The ECO has its own sign-off configuration,
-`signoff/achillea_fme_eco.toml`, with the same limits, its own goals and a
-frozen table that keeps the ports, pins, pin order, outline and placement of
-release 1.1. Its views (`make eco-handoff`) have release 1.1's abstract byte
-for byte. Releases 1.1 and 1.0.1 stay buildable from their tags.
+| Release | Commit | Tag | Run record | What changed |
+|---|---|---|---|---|
+| 1.0 | 655b32a | `v1.0` | `runs/16-release.rst` | first signed-off layout and hand-off views |
+| 1.0.1 | 86b7fbc | `v1.0.1` | `runs/19-release-1.0.1.rst` | views and checks: abstract pin access, trial top, mutant proofs; same layout |
+| 1.1 | 97eb360 | `v1.1` | `runs/21-release-1.1.rst` | macro and register clock gating, 278.3 to 146.7 mW; outline frozen |
+| 1.2 | d7cb623 | `v1.2` | `runs/23-release-1.2.rst` | frame barrier as a functional ECO on release 1.1's layout |
+| 1.3 | not released | -- | runs 24 and 25 | spare cells in the database, revision B as a metal-only ECO |
 
-## Release 1.1
-
-Release 1.1 is commit 97eb360 (tag `v1.1`), recorded in
-`runs/21-release-1.1.rst`, with the
-power work in `runs/20-power-recovery.rst`. The RTL gates every macro clock
-pin by access and the table and tile registers by their loads, through
-`fme_clock_gate`, and changes no function: the locked bench passes as it
-is, with 323 cycles a block. Power on the workload fell from 278.3 to
-146.7 mW, 126.4 mW of it in the macros and 4.3 mW in the register gates.
-The clock tree hangs the macro gates on its trunk, and the routed ECO can
-take off hold buffers that late paths no longer need. The timing models carry
-per-corner output load limits. Release 1.0.1 stays buildable from its tag
-`v1.0.1`.
-
-## Release 1.0.1
-
-Release 1.0.1 is commit 86b7fbc (tag `v1.0.1`), recorded in
-`runs/19-release-1.0.1.rst`. It changes the hand-off views and the checks,
-not the layout. The abstract now opens each pin's layer from the pin to the
-block edge, and the abstract as 1.0 wrote it is kept beside it as
-`achillea_fme_covered.lef`. `make top-trial` lays out, routes and times a
-top from the views, `make mutant-proofs` reruns the mutant proofs, and the
-`flight_bound` assertion holds the design to three blocks in flight. No RTL
-change reaches the netlist, and the routed DEF is byte for byte the one
-that release 1.0's commit 655b32a builds (run 16's layout).
-
-## Release 1.0
-
-Release 1.0 is commit 655b32a (tag `v1.0`). Its run record is
-`runs/16-release.rst`. `make handoff` builds the views from it: GDS, LEF,
-the routed netlist, a timing model and SPEF for SS, TT and FF, and the SDC
-of both modes. `make cell-list` writes the approved cell list for the top.
+`doc/release_notes.rst` says what each release changed. Each release stays
+buildable from its commit; the tags are local to this repository, so a
+clone that does not fetch them finds each release by the commit above.
 
 ## Building and testing
 
 The project needs the machine's installed tools: `signoff` (the sign-off
 command), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys with SymbiYosys
-(two mutant proofs) and `tclsh`. `build/` is
-where every result goes.
+(two mutant proofs) and `tclsh`. `build/` is where every result goes.
 
 The test command, which CI runs:
 
     make test
 
 It runs `signoff run signoff/achillea_fme.toml --only lock,design,bench,coverage`;
-`make eco-test` does the same for the ECO configuration.
-
-Other targets:
+`make eco-test`, `make spare-test` and `make metal-test` do the same for the
+other three configurations.
 
 | Target | What it does |
 |---|---|
-| `make mutants` | sign-off's mutant check of the testbench |
-| `make bench-checks`, `make bench-random` | bench runs with the bound checkers, and from all-ones and random power-up states |
-| `make final` | the flow from synthesis through routing, the timing ECO, fill and the routed timing report |
-| `make gds` | the GDS merge of the routed layout |
-| `make handoff` | LEF, netlist, SDC of both modes, and timing model and SPEF for each corner |
-| `make check-views` | the timing models against the routed netlist, and the abstract against GDS, netlist, models and pin access |
-| `make top-trial` | a top laid out, routed and timed in shift from the views alone |
-| `make top-limits` | the models' slew and load limits tried on the routed block |
-| `make mutant-proofs` | the proofs of the mutants that sign-off's bench leaves alive |
-| `make cell-list` | the approved cell list from the installed Liberty and LEF |
-| `make early` | sign-off's early checks on the placed design |
-| `make check-floorplan` | outline, macros, pins, taps and scan chains |
-| `make check-clock CLOCK_DEF_STAGE=final` | clk skew and insertion on the routed layout at SS, FF and TT |
-| `make check-layout` | unrouted nets, router violations, supplies and slack against `signoff/pending` |
-| `make audit` | the instance audit of the routed layout |
-| `make scan-shift`, `make reset-x` | the netlist simulations: shift through every chain, and the four-state reset |
-| `make equiv` | equivalence of the routed netlist with the RTL |
-| `make path-report`, `make clock-regions`, `make clock-picture` | worst paths by group in both modes, clk insertion by region, and the clk tree picture |
-| `make ir-estimate` | the flow's own static drop estimate |
-| `make eco-test` | sign-off's lock, design and bench checks of the ECO configuration |
-| `make eco-bench`, `make eco-bench-compare` | the patched bench, and the release 1.1 runs on both RTLs |
-| `make eco-synth`, `make eco-layout` | synthesis of the patched RTL, and the ECO stage on the routed layout |
-| `make eco-paths`, `make eco-crossings` | the touched paths before and after, and the new crossings |
-| `make eco-check-layout`, `make eco-audit`, `make eco-check-clock` | the routed checks on the ECO layout |
-| `make eco-equiv`, `make eco-scan-shift`, `make eco-reset-x` | equivalence with the patched synthesis, and the netlist simulations |
-| `make eco-handoff`, `make eco-check-views`, `make eco-lef-compare`, `make eco-model-compare` | the ECO's views, read back and compared with release 1.1's |
-| `make bench-bound` | the release 1.0 bound-check list, a listed miss |
-| `make signoff` | everything above to GDS and the views, then the whole sign-off command on both configurations |
+| `make final` | release 1.1's flow from synthesis through routing, fill and the routed timing |
+| `make eco-layout` | release 1.2's ECO stage on release 1.1's routed layout |
+| `make spare-layout` | the spare stage on release 1.2's layout |
+| `make revision-b-layout`, `make revision-b-held`, `make revision-b-gds` | revision B's metal-only stage, its routing with every other wire held, and its GDS |
+| `make metal-handoff` | release 1.3's views from revision B: GDS, LEF, netlist, SDC, and Liberty and SPEF per corner |
+| `make spare-plan` | the spare plan check of both planning cases |
+| `make spare-paths`, `make revision-b-paths`, `make revision-b-touched` | port arcs and the descriptor path against release 1.1, and revision B's touched paths before and after |
+| `make revb-bench`, `make revb-bench-compare`, `make revb-bench-rtl12` | revision B's bench, and release 1.2's runs on both RTLs |
+| `make spare-equiv`, `make revision-b-equiv` | equivalence of each layout's netlist with its synthesis |
+| `make signoff` | every own check of the four configurations (block, ECO, spare database, revision B), then the whole sign-off command on each, one after the other |
 | `make release` | the same with the release bars |
 
-Each own check has a `-bad` target, or a case under `tests/cases/`, on which
-it must fail. `.ci/run` is the CI script; it runs the bench checks, the flow
-through routing, the GDS, the views, the ECO through routing with its
-checks, and the checks above except the whole sign-off runs and the ECO's
-views.
+Each configuration's own checks are listed in the `Makefile`
+(`OWN_CHECKS`, `ECO_OWN_CHECKS`, `SPARE_OWN_CHECKS`, `METAL_OWN_CHECKS`);
+each check has a `-bad` target, or a case under `tests/cases/`, on which it
+must fail. `.ci/run` is the CI script: the bench checks, the flow through
+routing, the views, the ECO, spare and revision B stages through routing
+with their layout and netlist checks, and the plan check, but no whole
+sign-off run.
 
 The sign-off command is the project's sign-off; what it does not pass is
 listed in `signoff/pending`, which is empty.
