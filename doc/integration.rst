@@ -331,11 +331,29 @@ B's, into ``build/metal/handoff/``: GDS and SPEF from the layout with every
 other wire held, and LEF, netlist, Liberty per corner and SDC from the
 revision B stage's database. The abstract is byte for byte release 1.1's,
 so a top placed for release 1.1 or 1.2 takes release 1.3 unchanged, and the
-output load limits are those of release 1.2 within 0.02 fF. The SDC views
+output load limits are within 0.5 fF of release 1.1's. The SDC views
 carry release 1.2's crossing exception; revision B adds no clock, mode or
 exception.
 
-The comparison of the models with release 1.1's (``make metal-model-compare``) was running when this section was written.
+The timing models differ from release 1.1's as below (SS, the largest
+change of each group, ``make metal-model-compare``, run 25).
+
+========================= ============ ===================================
+Arc group                 Change (ps)  Largest at
+========================= ============ ===================================
+AHB input setup           +175.0       ``ahb_hwdata[0]``
+AHB input hold            +84.6        ``ahb_hsize[1]``
+AHB clock to output       +26.3        ``ahb_hreadyout``
+Queue clock to output     +2.9         ``res_data[22]`` (early)
+Fill clock to output      +0.6         ``ref_ready``
+Queue and fill inputs     within 9.6   ``desc_data[35]``
+Output load limits        +0.5 fF      ``ahb_hrdata[26]``
+========================= ============ ===================================
+
+The AHB changes come from release 1.2's CONTROL decode and response terms.
+The spare stage took back the clk outputs' clock to output that release 1.2
+gave away (``desc_ready`` +32.6 ps in release 1.2). Every port keeps its
+budget.
 
 A top that reads result bit 47 gets the frame barrier of the result's own
 descriptor or of a ``ctu_end`` descriptor before it (interface document,

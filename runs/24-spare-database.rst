@@ -33,16 +33,25 @@ Revision B estimate            47         47         11.9
 
 The spares by type, from ``spare_types.rpt``:
 
-=========================== ===== =========================== =====
-Cell                        Count Cell                        Count
-=========================== ===== =========================== =====
-``SDFHx1``                  368   ``OR2x2``                   132
-``INVx1``                   240   ``AO21x1``, ``AO22x1``      122 each
-``AND2x2``                  144   ``NOR2x1``                  122
-``NAND2x1``, ``OAI21x1``    136 each ``AOI21x1``, ``XOR2x1``  115 each
-``BUFx2`` (SRAM, hold)      128   ``BUFx2``                   115
-``TIEHIx1``, ``TIELOx1``    115 each
-=========================== ===== =========================== =====
+================================= =====
+Cell                              Count
+================================= =====
+``SDFHx1_ASAP7_75t_R``            368
+``INVx1_ASAP7_75t_R``             240
+``AND2x2_ASAP7_75t_R``            144
+``NAND2x1_ASAP7_75t_R``           136
+``OAI21x1_ASAP7_75t_R``           136
+``OR2x2_ASAP7_75t_R``             132
+``BUFx2_ASAP7_75t_SRAM`` (hold)   128
+``AO21x1_ASAP7_75t_R``            122
+``AO22x1_ASAP7_75t_R``            122
+``NOR2x1_ASAP7_75t_R``            122
+``AOI21x1_ASAP7_75t_R``           115
+``XOR2x1_ASAP7_75t_R``            115
+``BUFx2_ASAP7_75t_R``             115
+``TIEHIx1_ASAP7_75t_R``           115
+``TIELOx1_ASAP7_75t_R``           115
+================================= =====
 
 That is 2,225 spares in 108 grid groups and 7 dense groups, with 115 scan
 enable buffers beside them.

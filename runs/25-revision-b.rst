@@ -214,7 +214,31 @@ A first set written from a database read back from the held DEF failed
   the views alone: 0 router violations, 563 of 563 block pins reached, 52
   straps joined at both ends, setup and hold met at SS and FF.
 - ``make metal-lef-compare``: the abstract is release 1.1's, byte for byte.
-- ``make metal-model-compare``: running when this record was first written; its figures follow in the next commit.
+- ``make metal-model-compare``: the models against release 1.1's, at SS
+  the largest change of each group (ps; release 1.2's in brackets, from
+  run 22):
+
+  ========================= ================ =================== =====================
+  Arc group                 Revision B       Release 1.2         Largest at
+  ========================= ================ =================== =====================
+  AHB input setup           +175.0           (+177.0)            ``ahb_hwdata[0]``
+  AHB input hold            +84.6            (+66.1)             ``ahb_hsize[1]``
+  AHB clock to output       +26.3            (+43.2)             ``ahb_hreadyout``
+  Queue clock to output     +0.9 late,       (+32.6,             ``res_valid``,
+                            +2.9 early       ``desc_ready``)     ``res_data[22]``
+  Fill clock to output      +0.6             (+10.0)             ``ref_ready``
+  Queue and fill inputs     within 9.6       --                  ``desc_data[35]``
+  Scan outputs              -10.9 to -10.5   --                  ``scan_out[0]``
+  Output load limits        within 0.5 fF    (0.1 fF)            ``ahb_hrdata[26]``
+  ========================= ================ =================== =====================
+
+  The AHB input setup and hold come from release 1.2's CONTROL write path:
+  the CONTROL read data and STATUS bit 2's ``hold`` term take the write data
+  in its data phase (review row R36), so ``ahb_hwdata[0]`` reaches the
+  response registers through the decode. The hclk minimum period arc of
+  the model rises by 54.7 ps with those paths. Every port keeps its budget
+  in sign-off's slack check. The clk outputs are within 5 ps of release
+  1.1's in the models as in the port arc report.
 
 Picture
 =======
