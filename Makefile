@@ -97,13 +97,13 @@ SPARE_OWN_CHECKS := spare-plan spare-plan-bad spare-paths spare-paths-bad spare-
 # The project's own checks of revision B: its bench runs, release 1.2's runs
 # compared on its RTL, the faulty cases of both, equivalence with the
 # synthesis of both patches and its faulty case, the held-wire layout, the
-# audit, the clock, scan shift, four-state reset, the touched paths, the
-# picture, and release 1.3's hand-off views read back and compared with
+# audit, the clock, scan shift, four-state reset, the port arcs, the touched
+# paths before and after with their faulty case, the picture, and release 1.3's hand-off views read back and compared with
 # release 1.1's
 METAL_OWN_CHECKS := revb-bench revb-bench-compare revb-bench-bad revb-bench-compare-bad revb-bench-rtl12 \
 	revb-bench-rtl12-bad revision-b-equiv revision-b-equiv-bad revision-b-check-layout revision-b-audit \
-	revision-b-check-clock revision-b-scan-shift revision-b-reset-x revision-b-paths revision-b-picture \
-	metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare
+	revision-b-check-clock revision-b-scan-shift revision-b-reset-x revision-b-paths revision-b-touched \
+	revision-b-touched-bad revision-b-picture metal-handoff metal-check-views metal-top-trial metal-lef-compare metal-model-compare
 
 ALL_OWN_CHECKS := $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS)
 SIGNOFF_INPUTS := $(ECO_SYNTH_NETLIST) $(ECO_GDS) $(SPARE_DIR)/spare.gds $(METAL_SYNTH_NETLIST) \

@@ -92,13 +92,18 @@ Done for release 1.3, which is not released yet:
 
 Still open:
 
-- Release 1.3 is not released: `make release` on a clean clone of the
+- Release 1.3 is not released: `make release` on a clean clone of a
   release commit, which rebuilds and signs off all four configurations one
-  after the other, was started and stopped to leave the machine to CI and
-  to the two new configurations' sign-off runs, since it takes longer than
-  this session had left (about four hours). There is no tag `v1.3`, no
-  release run record, and neither new configuration has been signed off
-  under the release bars, though `signoff/pending` is empty.
+  after the other, takes about four hours on this machine and has not run
+  to its end. It was started three times on clean clones: the first two
+  were stopped for faults that the work build's own checks then found
+  (`spare-equiv` was undecided on the 368 unpaired spare flops;
+  `metal-lef-compare` failed on the abstract's pin order), and the third to
+  leave the machine to CI and to the two new configurations' sign-off runs.
+  There is no tag `v1.3` and no release run record, and neither new
+  configuration has been signed off under the release bars (the sign-off
+  command refuses `--record` with `--release`), though `signoff/pending`
+  is empty.
 - `ahb_hrdata` bits 0, 2, 3 and 9 and `ahb_hreadyout` leave the block up to
   23.9 and 27.7 ps later than in release 1.1 at SS, on the data side: their
   output wires couple to release 1.2's AHB decode wires laid beside them,
