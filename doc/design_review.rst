@@ -140,7 +140,9 @@ The table below lists every finding.
      - Blocks above 8x8 overflow the decoupling.
      - minor
      - Recorded: about 344 cycles an 8x8 tile.
-     - ``large`` (316 cycles an 8x8 tile in 32x32 blocks)
+     - ``large`` (316 cycles an 8x8 tile over nine 32x32 blocks, from the
+       run's first to its last result; the last block runs without the other
+       context beside it, so the sustained rate is higher)
    * - R18
      - ``rst_n`` and ``hresetn`` assert asynchronously into synchronously
        reset flops and live ports; some flops and SRAM enables take the reset

@@ -70,7 +70,8 @@ The specification holds the insertion delay at SS to 380 ps and the skew to
 synchronizes both edges. ``hresetn`` must be released on an hclk edge, as AHB-Lite requires;
 its assertion may be asynchronous. The minimum lengths, which the top's
 reset controller must hold, are 32 clk cycles for ``rst_n`` and 16 hclk
-cycles for ``hresetn``. No port accepts a transfer while the logic behind
+cycles for ``hresetn``. Once released, ``hresetn`` stays high for at least
+three hclk cycles. No port accepts a transfer while the logic behind
 it is in reset. The interface document gives what each reset does alone.
 
 Port timing

@@ -12,7 +12,9 @@ register through at most one AND gate, which holds the ready and valid
 outputs and ``res_data`` at 0 while the synchronized clk reset is asserted.
 Fills and descriptors enter a two-entry skid buffer, so their ready is a
 register too. A transfer takes place on a rising edge of ``clk`` at
-which both valid and ready are 1.
+which both valid and ready are 1. A source holds valid and its data from the
+cycle valid rises until the transfer; the block does the same on the result
+port.
 
 =================== ===== ===== ===== =======================================================
 Port                Dir   Width Clock Function
@@ -137,9 +139,10 @@ to 7, beat ``b`` holding window columns ``12b`` to ``12b + 11``. An original
 fill is 704 beats: row ``cy`` (0 to 63), beats 0 to 10, beat ``b`` holding
 columns ``6b`` to ``6b + 5``; samples beyond column 63 are ignored.
 
-Each fill goes to its next buffer as soon as that buffer is free; until then
-its ready stays 0. A buffer is full when its last beat is written, and is
-freed when its CTU is finished.
+Each fill goes to its next buffer as soon as that buffer is free. Until then
+the skid buffer takes at most its first two beats, and ready stays 0. A
+buffer is full when its last beat is written, and is freed when its CTU is
+finished.
 
 Descriptors of a CTU follow each other, and the CTU is finished by the block
 descriptor with ``last`` set or by a ``ctu_end`` descriptor. The cases where
@@ -150,7 +153,8 @@ Case                                  Outcome
 ===================================== =====================================================
 Descriptor for a CTU whose fills      The block waits, unstarted, until both fills of its
 are incomplete                        CTU are complete. Later descriptors queue behind it.
-Fill into a buffer still in use       The fill waits (ready 0) until the buffer is freed.
+Fill into a buffer still in use       The skid buffer takes the fill's first two beats;
+                                      ready then stays 0 until the buffer is freed.
 ``last`` block                        Its CTU's buffers are freed when its result is
                                       written to the result queue.
 ``ctu_end`` descriptor                Processed in order: its CTU's buffers are freed once
@@ -169,17 +173,20 @@ Register map
 
 The slave decodes ``ahb_haddr``. Only word transfers (``ahb_hsize`` = 2,
 address aligned) are accepted; any other size or an unmapped address gets an
-ERROR response and changes nothing. Local registers answer with no wait
-state. Table and coefficient accesses cross to the clk side and insert wait
+ERROR response with no wait state and changes nothing. Local registers
+answer with no wait state. Table and coefficient accesses cross to the clk side and insert wait
 states until it answers.
 
 =============== ======= ====== ==========================================================
 Address         Name    Access Contents
 =============== ======= ====== ==========================================================
 0x0000          ID      RO     0x464D4501
-0x0004          STATUS  RO     bit 0: engine busy; bit 1: clk side in reset (both
-                               synchronized to hclk); bit 2: ``held`` (release 1.2,
-                               frame barrier)
+0x0004          STATUS  RO     bit 0: engine busy, 1 unless the descriptor queue, its
+                               skid buffer and both block contexts are empty and no
+                               result is pending in the cost unit (results in the
+                               result queue and fills do not count); bit 1: clk side
+                               in reset (both synchronized to hclk); bit 2: ``held``
+                               (release 1.2, frame barrier)
 0x0008          CONFIG  RO     bits 3:0 ``LANES``; bits 7:4 ``revision``, 1 in revision B
                                and 0 in releases 1.0 to 1.2 and in the spare-cell
                                database
@@ -215,7 +222,9 @@ the clk side by the rule above, and either order is allowed; a descriptor
 accepted before the check makes the access refused. While STATUS bit 1 reads
 1 (the clk side is in reset, as seen from hclk), every table and coefficient
 access gets ERROR and changes nothing. A clk-side access takes at most 12 clk
-cycles from the request being seen to the acknowledge.
+cycles from the request being seen to the acknowledge. A table or coefficient
+access inserts at most 12 hclk wait states at the rated clocks (specification,
+Clocks, resets and crossings).
 
 Frame barrier
 =============
@@ -253,8 +262,9 @@ hclk rising edge that ends the data phase of the CONTROL write.
 ============================== ==========================================================
 Item                           Behaviour
 ============================== ==========================================================
-``hold`` = 0 throughout        The block behaves as release 1.1, cycle for cycle;
-                               ``barrier`` is ignored.
+``hold`` = 0 throughout        The block behaves as release 1.1, cycle for cycle, but
+                               for result bit 47 in revision B; ``barrier`` is
+                               otherwise ignored.
 ``hold`` = 1                   A barrier descriptor at the queue head waits unstarted
                                with every later descriptor behind it. Intake goes on
                                while the queue has room. A ``ctu_end`` descriptor with
@@ -264,16 +274,19 @@ Item                           Behaviour
                                descriptor waits at the head and no block is in flight or
                                pending in the cost unit. It reads 0 while bit 1 reads 1
                                and while the clk side has not yet echoed the last CONTROL
-                               write.
+                               write. A write that leaves ``hold`` unchanged does not
+                               clear ``held``.
 After a read of ``held`` = 1   Every table and coefficient access is performed, never
                                refused, until the next CONTROL write or a reset of
                                either domain. The access condition of the table access
                                section widens to: the engine empty, or ``held``.
-``hold`` written 0             The waiting descriptor starts within 10 clk cycles, when
-                               the CONTROL write before came at least 6 hclk cycles
-                               earlier. It never starts while a table access is being
-                               performed: if one is, the descriptor starts within 3 clk
-                               cycles after the access ends on the clk side.
+``hold`` written 0             When the CONTROL write before ended its data phase at
+                               least 6 hclk cycles earlier, the waiting descriptor
+                               starts within 10 clk cycles, or once both fills of its
+                               CTU are complete if that is later. It never starts
+                               while a table access is being performed: if one is, the
+                               descriptor starts within 3 clk cycles after the access
+                               ends on the clk side.
 ``hold`` written 1 after the   Takes effect at the next barrier descriptor.
 barrier descriptor started
 Back-to-back CONTROL writes    The clk side takes a new ``hold`` value only once it has
@@ -357,7 +370,7 @@ Item                          Behaviour
                               and rate tables read 0. Coefficient memory keeps its
                               contents.
 ``rst_n`` release             Synchronized by two clk flops; ports accept transfers from
-                              the third clk edge after the release.
+                              the fourth clk edge after the release.
 ``rst_n`` minimum length      32 clk cycles (covers the synchronizer, four cycles of
                               reset with the gates open, and the hclk side seeing it)
 ``hresetn`` assertion         Synchronized by two hclk flops and held by a third, which
@@ -371,8 +384,8 @@ Item                          Behaviour
                               address phase is accepted in the first cycle after it.
 ``hresetn`` minimum length    16 hclk cycles (covers the synchronizer, the clk side
                               finishing its access and dropping its acknowledge).
-                              Once released, ``hresetn`` stays high for at least one
-                              hclk cycle.
+                              Once released, ``hresetn`` stays high for at least three
+                              hclk cycles.
 clk reset during an access    The hclk side ends the access with ERROR as soon as it
                               sees the clk side in reset. A write is done fully or not
                               at all.

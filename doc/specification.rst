@@ -351,9 +351,13 @@ block, against the 360 required. The workload run of the testbench measures
 323 cycles a block (run 14).
 
 A block of more than one tile runs each stage over all its tiles before the
-stage winner is chosen, so a tile costs at most about the sum of the stage
-maxima (344 cycles). The sizes run measures 323 cycles an 8x8 tile over
-mixed sizes up to 32x32 (run 14).
+stage winner is chosen, so in a sustained stream a tile costs about the sum
+of the stage maxima (344 cycles). This is not a bound: a mix of sizes can
+take a few cycles more. The sizes run gives 323 cycles an 8x8 tile over
+twelve blocks of sizes up to 32x32, and the large run 316 over nine 32x32
+blocks (run 14). Both figures are taken from a run's first result to its
+last, and the large run's last block runs without the other context beside
+it, so they fall below the sustained rate.
 
 Blocks in flight
 ----------------
@@ -486,6 +490,10 @@ and a third that holds the assertion, so that its assertion takes effect on
 an hclk edge while its release, which AHB-Lite makes synchronous, takes
 effect at once. The hclk
 logic then accepts an address phase in the first cycle after the release.
+The holding flop samples the pin itself, and the synchronizer holds 1 only
+from the second hclk edge after the release, so ``hresetn`` must stay high
+for three hclk cycles: every edge that can then see it fall finds the
+synchronizer at 1, and the assertion takes the synchronized path.
 
 All other flops take their domain's reset synchronously, so that every flop
 but the reset synchronizers can be a scan flop. While the clk reset is active,
@@ -505,6 +513,16 @@ the clk side must finish an access it has started (at most 12 clk cycles,
 8.6 ns), see the request fall (three clk cycles) and drop its acknowledge,
 which the hclk side sees two hclk edges later. That is at most 10 hclk
 cycles against the 16 required.
+
+The wait states of a table or coefficient access follow from the same
+paths, counted from the hclk edge that ends its address phase. ``req``
+rises at the fourth edge (10 ns), the request synchronizer gives it to the
+clk side within three clk edges (2.1 ns, one of them for a late resolution),
+and the acknowledge rises at most 12 clk cycles (8.6 ns) later, 20.7 ns in
+all and before the ninth hclk edge (22.5 ns). The acknowledge synchronizer
+gives it to the hclk side at the tenth edge, or the eleventh if it resolves
+late, and the response register raises ``ahb_hreadyout`` at the twelfth. The
+data phase therefore holds at most 12 hclk wait states at the rated clocks.
 
 Test
 ====
@@ -715,7 +733,7 @@ start into the sequencer is blocked while the synchronized ``hold`` and the
 head's ``barrier`` bit are both 1, and while ``held`` is 1. The table access
 check of ``u_ctrl.u_table`` performs an access when the engine is idle or
 ``held`` is 1. With ``hold`` at 0 throughout, ``held`` stays 0 and the block
-is cycle for cycle release 1.1. ``desc_ready`` and the descriptor input path
+is cycle for cycle release 1.1, but for result bit 47 in revision B. ``desc_ready`` and the descriptor input path
 are not touched.
 
 ``hold_send`` to ``u_hold_sync`` is the only new hclk to clk path. The

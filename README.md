@@ -43,7 +43,7 @@ sign-off runs and own checks of runs 24 and 25 on the work build. Release
 | Target | Limit | Spare database | Revision B | Source |
 |---|---|---|---|---|
 | Throughput, 8x8 blocks | at most 360 cycles a block | 323 | 323 | bench `workload` |
-| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile | 316 | bench `large` |
+| Throughput, 32x32 blocks | recorded | 316 cycles an 8x8 tile, the nine-block `large` run from its first to its last result | 316 | bench `large` |
 | Stage turnaround | at most 4 cycles | not measured; 4 on release 1.1's RTL | not measured | bench checker, `make bench-checks` (release 1.1 RTL) |
 | Barrier start after `hold` is cleared | at most 10 clk cycles | 4 to 10 seen from the ports | 4 to 10 | sign-off bench figures |
 | Result bit 47 and CONFIG revision | as `doc/interface.rst` | -- (release 1.2 function) | checked on every result of 12 runs | `make revb-bench` |
