@@ -153,20 +153,6 @@ Still open:
   a register file in scan mode; the SRAM macros have typical timing views
   only; no top clock tree was built, and the trial top's GDS went through
   no DRC or LVS.
-- CI time on this machine is not measured for the committed `.ci/run`.
-  A run of the previous lane layout (commit 91d24f8) on a clean clone with
-  an empty home folder, started at 23:37, passed its first 12 flow steps
-  (flow lane done after 61 minutes), every bench lane step (12 steps, among
-  them the ECO, spare and revision B benches), the ECO stage and its checks,
-  the spare stage and the plan check with its faulty case, and was still in
-  release 1.1's hand-off views and the spare checks when this session
-  ended; its longest lane was heading for about 150 minutes. The committed
-  layout starts each stage's checks beside the next stage and runs the
-  hand-off corners side by side; its lane logic was tried with a stub make
-  only. CI may exceed the 120 minutes that the issue asks for on this
-  machine: its whole sign-off runs took 75 to 77 minutes here, with other
-  work beside them, against 24 to 33 minutes in run 23 on the machine
-  before.
 - The full sign-off runs stay outside CI.
 
 ## Releases
@@ -218,7 +204,8 @@ each check has a `-bad` target, or a case under `tests/cases/`, on which it
 must fail. `.ci/run` is the CI script: the bench checks, the flow through
 routing, the views, the ECO, spare and revision B stages through routing
 with their layout and netlist checks, and the plan check, but no whole
-sign-off run.
+sign-off run. It passed in 4,966 s (83 minutes) at the landing of commit
+9ecf043.
 
 The sign-off command is the project's sign-off; what it does not pass is
 listed in `signoff/pending`, which is empty.
